@@ -1,0 +1,546 @@
+.. ===========================================================================
+.. specification.rst : Portrush-XLT block specification
+.. ===========================================================================
+
+==================================
+Portrush-XLT block specification
+==================================
+
+1. Design
+=========
+
+Portrush-XLT is the VXLAN-to-SRv6 gateway translator of a data-center border
+switch pipeline. It is one flat block, ``portrush``, in ASAP7 at 1.40 GHz,
+placed between the ingress pipeline on its north edge and the deparser on its
+south edge. The chip carries four copies, one for each pipeline.
+
+The block holds two identical lanes and one table-access unit. Each lane takes
+one pass per cycle, so the block serves 2.8 G passes/s. A pass is a 128-byte
+header window with 64 bits of metadata. The block returns each pass edited,
+with the number of bytes that the edit added (``length``) and the number of
+input bytes that it consumed (``consumed``). Recirculation between passes
+happens outside the block, through the deparser and back into the same lane.
+
+Minimum-size 800GbE traffic (1.19 Gpps, two passes a packet) fills 85% of the
+two lanes. The remaining 15% carries third passes for packets that need
+fragmentation, which is what sets the clock.
+
+The lane count is the parameter ``LANES`` (1 or 2, default 2). Every figure in
+this document is for two lanes unless it says otherwise. With ``LANES = 1``
+the ports of lane 1 stay in place, ``ing1_ready`` and ``dep1_valid`` are held
+low, and a command that addresses lane 1 is refused.
+
+The ports, the register map and the rules for requests that meet are given in
+the interface specification. This document gives the function of each pass,
+the tables and the implementation.
+
+2. Passes
+=========
+
+2.1 Conventions
+---------------
+
+Byte k of a window is bits ``[1023-8k -: 8]``. A field of several bytes is
+big-endian, as on the wire. ``W[a..b]`` names window bytes a to b. The pass
+number travels in the metadata (section 2.6), so every lane stage serves all
+three passes.
+
+The output window is the input window with the pass's edits written over it in
+place. The packet after the pass is the first ``length`` bytes of the output
+window followed by the input packet from byte ``consumed`` onwards. The block
+never moves unedited bytes along the edge.
+
+A pass that fails a check leaves with the input window unchanged, ``length``
+0, ``consumed`` 0, next pass 0 (done) and an exception code (section 2.5).
+
+2.2 Pass 1: parse and VNI lookup
+--------------------------------
+
+The input window starts at the outer Ethernet header. The parser walks the
+headers below in order, with ``e`` the offset of the current EtherType.
+
+1. Outer Ethernet. ``e`` = 12. While ``W[e..e+1]`` is 0x8100 or 0x88A8 and
+   fewer than two tags have been seen, ``e`` advances by 4. The EtherType at
+   ``e`` must be 0x0800 (IPv4) or 0x86DD (IPv6). The outer L3 header starts at
+   ``l3 = e + 2`` (14, 18 or 22).
+2. Outer IPv4. The version nibble (high half of ``W[l3]``) must be 4, the IHL
+   (low half) at least 5 and the protocol ``W[l3+9]`` 17. Then
+   ``l4 = l3 + 4 x IHL``. Flags, fragment offset and checksum are not checked.
+3. Outer IPv6. The version nibble must be 6 and the next header ``W[l3+6]``
+   17. Then ``l4 = l3 + 40``. Extension headers are not supported.
+4. UDP. The destination port ``W[l4+2..l4+3]`` must be 4789. The source port
+   ``W[l4..l4+1]`` feeds the flow hash.
+5. VXLAN at ``v = l4 + 8``. The I flag (bit 0x08 of ``W[v]``) must be set.
+   The VNI is ``W[v+4..v+6]``.
+6. Inner Ethernet at ``ie = v + 8``. If ``W[ie+12..ie+13]`` is 0x8100 the
+   inner EtherType is ``W[ie+16..ie+17]`` and the tag count is 1, else it is
+   ``W[ie+12..ie+13]`` and the count is 0. The inner EtherType must be 0x0800
+   or 0x86DD.
+
+The strip length is ``ie + 14 + 4 x inner tags``, from 64 to 116 bytes. The
+inner length is the packet length less the strip length. The packet is
+truncated if its length is below the strip length plus 20 (inner IPv4) or 40
+(inner IPv6).
+
+The VNI is looked up in the VNI map (section 3.2). A hit gives the VRF and the
+prefix length code. The flow hash is computed from the UDP source port and
+the VNI (section 3.1).
+
+The output of a good pass 1 is the input window unchanged, ``length`` 0,
+``consumed`` the strip length, and the pass-2 metadata of section 2.6.
+
+2.3 Pass 2: route, policy and push
+----------------------------------
+
+The input window starts at the inner IPv4 or IPv6 header. Its version nibble
+gives the address family: 4 is IPv4 (family bit 0), 6 is IPv6 (family bit 1).
+
+The destination key is 64 bits. For IPv4 it is ``W[16..19]`` followed by 32
+zero bits. For IPv6 it is ``W[24..31]``, the upper half of the destination.
+The prefix length is ``L = code + 1`` (1 to 64) and is cut to 32 for IPv4.
+The key is masked to its upper ``L`` bits. The route key is then
+``{family, VRF[9:0], masked destination[63:0]}``, 75 bits.
+
+The route table (section 3.3) gives a policy index. The policy (section 3.4)
+gives the segment lists, the SID count ``n``, the source select and the MTU
+profile. The segment list used is
+
+    list = (list base + (flow hash mod list count)) mod 256
+
+and its four SIDs are read from the four SID ways at index ``list``. Only
+SID[0] to SID[n-1] are used.
+
+The push length is ``P = 48 + 16 x n`` (64, 80, 96 or 112). The new length is
+``P`` plus the inner length. The output window carries these bytes in
+``W[0..P-1]``; the bytes from ``P`` onwards are the input window's.
+
+The outer IPv6 header and segment routing header are written as below.
+
+=============  =========================================================
+Bytes          Value
+=============  =========================================================
+0              0x60 (version 6, traffic class 0)
+1              0x00 (flow label bits 19 to 16)
+2..3           flow label bits 15 to 0: 0x00, flow hash
+4..5           payload length: new length - 40
+6              next header 43 (routing)
+7              hop limit 64
+8..23          source address register selected by the policy
+24..39         SID[0]
+40             SRH next header: 4 for inner IPv4, 41 for inner IPv6
+41             SRH header extension length: 2n
+42             routing type 4
+43             segments left: n - 1
+44             last entry: n - 1
+45             flags 0
+46..47         tag 0
+48+16j..63+16j segment list [j] = SID[n-1-j], for j = 0 to n-1
+=============  =========================================================
+
+``length`` is ``P`` and ``consumed`` is 0. The MTU of the policy's profile is
+compared with the new length: a new length above the MTU sends the packet to
+pass 3, otherwise it is done. The pass-3 metadata carries the MTU and the new
+length.
+
+2.4 Pass 3: fragment header
+---------------------------
+
+The input window starts at the outer IPv6 header that pass 2 wrote. The
+version nibble must be 6, ``W[6]`` 43, ``W[42]`` 4 and the SRH length
+``W[41]`` one of 2, 4, 6 or 8. The push length is ``P = 48 + 8 x W[41]``.
+
+The fragment payload size is the largest multiple of 8 that fits the MTU
+after the unfragmentable part and the fragment header:
+
+    fragment size = (MTU - P - 8) rounded down to a multiple of 8
+
+An MTU below ``P + 16`` leaves no room for a fragment and is an exception.
+
+The output window is edited as below.
+
+=============  =========================================================
+Bytes          Value
+=============  =========================================================
+4..5           payload length of the first fragment: P + 8 - 40 + fragment size
+40             44 (fragment header follows the SRH)
+P              fragment next header: the input's ``W[40]``
+P+1            0
+P+2..P+3       0x0001 (offset 0, M flag set)
+P+4..P+7       identification (section 2.7)
+=============  =========================================================
+
+``length`` is ``P + 8`` and ``consumed`` is ``P``. The buffer cuts the
+fragmentable part after every ``fragment size`` bytes; it writes the offset,
+M flag and payload length of the later fragments itself.
+
+2.5 Exceptions
+--------------
+
+The exception code is 4 bits. Where several checks fail, the lowest code wins.
+
+====  ==================  =====  ==================================================
+Code  Name                Pass   Condition
+====  ==================  =====  ==================================================
+0     none                any    the pass succeeded
+1     bad pass            any    the metadata's pass field is 0
+2     not VXLAN           1      outer EtherType, IP version, IHL, protocol or next
+                                 header, UDP port or VXLAN I flag wrong
+3     inner type          1      inner EtherType neither 0x0800 nor 0x86DD
+4     truncated           1      packet shorter than its headers (section 2.2)
+5     VNI miss            1      no valid VNI map entry holds the VNI
+6     inner version       2      version nibble neither 4 nor 6
+7     route miss          2      no valid route entry holds the route key
+8     policy invalid      2      the policy entry's valid bit is 0
+9     length overflow     2      new length above 16,383
+10    SRH malformed       3      a pass-3 header check of section 2.4 fails
+11    MTU too small       3      MTU below P + 16
+====  ==================  =====  ==================================================
+
+2.6 Metadata
+------------
+
+The metadata is 64 bits, and its layout follows the link. Bits not listed are
+0 on output and ignored on input. The first two bits always hold the pass
+number (input) or the next pass (output), 0 meaning done.
+
+The input of pass 1 is written by the ingress pipeline.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63:62      pass (1)
+61:48      packet length in bytes
+47:0       ingress fields, ignored
+=========  ===============================================
+
+Pass 1 output and pass 2 input carry the bridged metadata.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63:62      next pass (2)
+61:38      VNI
+37:28      VRF
+27:22      prefix length code (prefix length - 1)
+21:14      flow hash
+13:0       inner length
+=========  ===============================================
+
+Pass 2 output and pass 3 input carry the MTU decision.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63:62      next pass (3, or 0 when done)
+61:58      exception code (0)
+57:44      MTU of the policy's profile
+43:30      new length
+29:22      flow hash
+=========  ===============================================
+
+Pass 3 output describes the fragments.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63:62      next pass (0)
+61:58      exception code (0)
+57:44      fragment size
+43:36      unfragmentable length P
+35:22      total length: new length + 8
+=========  ===============================================
+
+The output of a failed pass carries next pass 0 in bits 63:62, the exception
+code in bits 61:58, and 0 elsewhere.
+
+2.7 Fragment identification
+---------------------------
+
+The 32-bit identification is ``{block number[1:0], lane, count[28:0]}``. The
+block number is written by software (table 6), so the four blocks of a chip
+never share a value. The lane bit is 0 for lane 0 and 1 for lane 1. Each lane
+has its own count, which starts at 0 after a core reset and advances by one
+after every pass 3 that succeeds. A core reset therefore restarts the sequence,
+and software that needs unique values across a reset must change the block
+number. The count wraps after 2^29 fragmented packets.
+
+3. Tables
+=========
+
+3.1 Hash functions
+------------------
+
+Every hash is a CRC-8 with initial value 0, no final XOR, and the key fed most
+significant bit first:
+
+.. code-block:: none
+
+   crc = 0
+   for i = width-1 down to 0:
+       feedback = crc[7] xor key[i]
+       crc = (crc << 1) mod 256
+       if feedback: crc = crc xor polynomial
+
+The polynomials are listed below.
+
+==============  ==========================================  ==========
+Hash            Key                                         Polynomial
+==============  ==========================================  ==========
+Way 0           VNI (24 bits) or route key (75 bits)        0x07
+Way 1           same                                        0x1D
+Way 2           same                                        0x2F
+Way 3           same                                        0x9B
+Flow hash       {UDP source port[15:0], VNI[23:0]}          0x31
+==============  ==========================================  ==========
+
+The way-w hash of a key is the index of that key's entry in way w.
+
+3.2 VNI map
+-----------
+
+The VNI map has 1,024 entries in four ways of 256, one ``fakeram_256x64`` a
+way. A lookup reads all four ways at their own hash and compares each valid
+entry's VNI with the key. Where two ways hold the key, the lowest way wins.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63         valid
+62:39      VNI
+38:29      VRF
+28:23      prefix length code
+22:0       ignored
+=========  ===============================================
+
+3.3 Route table
+---------------
+
+The route table has 1,024 entries in four ways of 256, one
+``fakeram_256x128`` a way, looked up as the VNI map is. An entry matches when
+it is valid and its family, VRF and masked destination equal the route key.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+127        valid
+126        address family (1 = IPv6)
+125:116    VRF
+115:52     masked destination
+51:44      policy index
+43:0       ignored
+=========  ===============================================
+
+3.4 Policies
+------------
+
+The policy table has 256 entries in one ``fakeram_256x64``, indexed by the
+route's policy index.
+
+=========  ===============================================
+Bits       Field
+=========  ===============================================
+63         valid
+62:55      list base
+54:52      list count - 1 (1 to 8 lists)
+51:50      SID count - 1 (1 to 4 SIDs)
+49:47      source address select
+46:43      MTU profile
+42:0       ignored
+=========  ===============================================
+
+3.5 SID lists
+-------------
+
+The SID lists are 256 lists of four 128-bit SIDs. SID ``j`` of every list is
+held in SID way ``j``, one ``fakeram_256x128`` a way, and all four are read
+at the list index. Bit 127 of a SID is the first bit on the wire.
+
+3.6 Configuration registers
+---------------------------
+
+The 16 MTU profiles (14 bits each), the 8 source addresses (128 bits each)
+and the block number (2 bits) are held in flops. Each lane keeps its own copy,
+written by that lane's command token at the stage that reads it, so that the
+ordering rule of the interface specification holds in both lanes. Neither
+the tables nor these registers have a reset.
+
+4. Lane pipeline
+================
+
+4.1 Stages
+----------
+
+The lane is one pipeline with a global registered stall. S0 is the input
+register and S14 the output register, so a pass takes 14 cycles from input
+register to output register, within the 16-cycle limit. The work of each stage
+is listed below.
+
+=====  ===========================  ===========================  ======================
+Stage  Pass 1                       Pass 2                       Pass 3
+=====  ===========================  ===========================  ======================
+S0     input register               input register               input register
+S1     outer L2 and L3 offsets      family, destination          IPv6 and SRH checks, P
+S2     UDP, VXLAN, VNI, strip       prefix mask, route key       fragment size
+S3     VNI hashes, flow hash        route hashes
+S4     VNI way addresses            route way addresses
+S5     VNI read, compare, select    route read, compare, select
+S6                                  policy address
+S7                                  policy read
+S8                                  SID list index, address
+S9                                  SID read
+S10                                 header build                 fragment header build
+S11                                 SID placement                header overlay
+S12    metadata                     MTU compare, metadata        metadata
+S13    output select                output select                output select
+S14    output register              output register              output register
+=====  ===========================  ===========================  ======================
+
+Each table read, with its four-way compare and result select, is one cycle
+(S5, S7, S9), because the RAM output is used in the cycle of its 218 ps
+clock-to-output. The address of every macro comes straight from a stage
+register. The remainders ``flow hash mod k`` for k = 1 to 8 are formed in
+early stages, so that S8 only selects one and adds the list base.
+
+4.2 Stall and skid buffers
+--------------------------
+
+The stall comes from a flop, never straight from ``dep*_ready``. A one-entry
+input skid holds a pass that was accepted in the cycle the stall began, and a
+two-entry output skid holds the passes that leave S13 while the deparser is
+not ready. With the deparser always ready the lane never stalls and takes a
+pass every cycle.
+
+The window waits in the stage registers. Each stage's window register is
+clock-gated by that stage's valid bit (pass or token) and the stall. With 15
+stages and three skid entries a lane, the window registers are about 40,000
+flops.
+
+4.3 Command tokens
+------------------
+
+A table command reaches a lane as a token. The token takes the next input
+slot in which no pass is accepted; if none has come within 64 cycles the lane
+holds ``ing*_ready`` low for one cycle to make one. The token carries its data
+in the window bits of its slot and acts at the stage that reads its table:
+S4/S5 for the VNI and route ways, S6/S7 for the policy, S8/S9 for the SIDs,
+S10 for source addresses and the block number, and S12 for MTU profiles. A
+read captures the raw entry there and returns it when the token leaves S13. A
+token is never sent to the deparser.
+
+5. Memories
+===========
+
+Each lane holds 13 kit macros, 26 in all. Every macro sits behind a wrapper
+(``sram_256x64``, ``sram_256x128``). While the read stage is stalled the
+wrapper keeps the chip enable asserted with the same address, so the macro
+reads the same entry again and its output stays valid, because the macro's
+model returns X when the chip enable is low. Writes happen only as a token
+passes, and a repeated write stores the same entry.
+
+=====================  ==================  =========  ============================
+Table                  Macro               A lane     Instances
+=====================  ==================  =========  ============================
+VNI map                fakeram_256x64      4          u_vni_way0 to u_vni_way3
+Route table            fakeram_256x128     4          u_route_way0 to u_route_way3
+Policies               fakeram_256x64      1          u_policy
+SID lists              fakeram_256x128     4          u_sid_way0 to u_sid_way3
+=====================  ==================  =========  ============================
+
+6. Clocks, resets and modes
+===========================
+
+The block has two asynchronous clock domains and two modes.
+
+=====  =====  =========  ==========  ==========================================
+Clock  Port   func       shift       Domain
+=====  =====  =========  ==========  ==========================================
+clk    clk    0.714 ns   10 ns       lanes, table-access core side
+hclk   hclk   2.0 ns     10 ns       AHB-Lite slave and command registers
+=====  =====  =========  ==========  ==========================================
+
+The mode ``func`` has ``scan_en`` and ``test_mode`` at 0; ``shift`` has both
+at 1. Setup uncertainty is 21 ps and hold uncertainty 8 ps in both modes.
+
+Every crossing path has ``set_max_delay -ignore_clock_latency`` of one
+destination period (0.714 ns into ``clk``, 2.0 ns into ``hclk``) and
+``set_false_path -hold``. The crossings are the command request and its held
+command and data registers (into ``clk``), and the acknowledge, the core's
+active state, the core's reset state and the held read data (into ``hclk``).
+Every single-bit crossing passes a two-flop synchroniser; the multi-bit ones
+are held stable by the protocol while the receiving side reads them.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser on ``clk``. ``ahb_hresetn`` is released synchronously to
+``hclk`` by the system and is used directly. Every register uses a
+synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In
+``test_mode`` the core synchroniser is bypassed so that ``rst_n`` drives the
+core reset directly.
+
+7. Implementation
+=================
+
+7.1 Floorplan
+-------------
+
+The outline is 3:1, with the core sized from the synthesised cell area and the
+29,494 um2 of macros at 62% utilisation. The macros sit in one central band,
+84 um tall, along the length of the block. Above it the north strip holds the
+input registers, parsers, hashes and early window stages; below it the south
+strip holds the late stages, header builders and output registers. The
+window crosses the band over the macros on M5 and M7 in one
+register-to-register stage.
+
+Each lane's band runs, from the block's end towards its centre, the VNI ways
+(two columns of two), the route ways and then the SID ways. The two policy
+macros stand stacked in one column at the centre. Lane 1 mirrors lane 0 about
+the centre line. Macros stand in orientation N or FN only, and each pair faces
+its pins across one channel of 8 to 10 um that holds its address drivers,
+read-data receivers and compare logic. The band is 21 columns of 16.72 um and
+11 channels, 439 to 461 um wide.
+
+The pins lie by edge: ``ing*`` north, ``dep*`` south, ``hclk`` and ``ahb_*``
+west, ``scan_*`` and ``test_mode`` east, ``clk`` and ``rst_n`` at the north
+centre. Lane 0 takes the west half of each long edge and lane 1 the east half.
+Each lane's byte 0 lies nearest the centre line, output pins lie in the same x
+order as input pins, and the metadata and handshake pins lie between the
+lanes' windows.
+
+7.2 Timing budgets
+------------------
+
+The budgets at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 21 ps setup
+uncertainty are listed below.
+
+======================  ===================================================
+Path                    Budget
+======================  ===================================================
+North pin to S0         714 - 285 = 429 ps, less uncertainty and setup
+S14 to south pin        714 - 320 = 394 ps, less uncertainty
+Table read stage        240 ps macro (218 ps + 10% typical-view derate),
+                        about 200 ps compare and select, 45 ps wire, 15 ps setup
+Crossing the band       one stage of wire and buffers only
+======================  ===================================================
+
+7.3 Power grid
+--------------
+
+Peak load is the sustained run of minimum-size packets on both lanes with
+every table read each cycle. Each ``fakeram_256x64`` counts 2.0 mW and each
+``fakeram_256x128`` 3.0 mW, 68 mW in all. The static drop must stay under 3%
+at 1.25 times peak, which is 2.4% at peak because the drop is linear in
+current. The budget is 0.8% in the M8 and M9 mesh, 0.8% in the M5 to M7 straps
+and 0.8% in M1 to M4.
+
+Bumps lie at 50 um pitch over the block, VDD and VSS alternating. Each bump
+feeds only its own net's M9 straps inside a 20 um square centred on it. M8 and
+M9 carry only power. The M5 to M7 straps are sized to each region's own
+current, denser over the flop-heavy strips and sparser over the macro band.
+
+7.4 Test
+--------
+
+Every flop is a scan flop (``SDFHx*``), and clock gates are ``ICGx*`` with
+their test enable on ``scan_en``. The 32 chains each stay in one clock domain.
+Chains 0 to 30 are on ``clk``, stitched by location after the first global
+placement and balanced to within 5% of each other. Chain 31 carries every
+``hclk`` flop. No chain ends on a synchroniser's first stage.
