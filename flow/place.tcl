@@ -1,0 +1,53 @@
+# ==============================================================================
+# place.tcl
+# Placement, scan stitching and repair of portrush
+# ==============================================================================
+
+source flow/setup.tcl
+source flow/scan.tcl
+load_stage floorplan
+
+# ------------------------------------------------------------------------------
+# First placement and scan chains
+# ------------------------------------------------------------------------------
+global_placement -density $place_density
+stitch_scan_chains $scan_chains
+
+# ------------------------------------------------------------------------------
+# Timing-driven placement
+# ------------------------------------------------------------------------------
+global_placement -incremental -timing_driven -density $place_density {*}$hook_place_options
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+# Buffers that repair drops on long wires over the band land on the macros,
+# and legalising them moved cells by up to 74 um. Each repair therefore works
+# on a legal placement and is followed by its own legalisation.
+detailed_placement
+buffer_ports -buffer_cell $port_buffer
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $reports/place_hold.rpt
+report_wns > $reports/place_wns.rpt
+report_tns >> $reports/place_wns.rpt
+report_design_area > $reports/place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+save_stage place

@@ -1,0 +1,93 @@
+# ==============================================================================
+# setup.tcl
+# Libraries, views, design and constraints for every stage
+# ==============================================================================
+
+foreach settings {common floorplan place cts route finish} {
+    source flow/settings/$settings.tcl
+}
+
+# Options that only the layout tool in use knows stay with its own files
+set hook_place_options {}
+set hook_cts_options {}
+if {[file exists tools/hooks.tcl]} {
+    source tools/hooks.tcl
+}
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build    $::env(FLOW_BUILD)
+
+# ------------------------------------------------------------------------------
+# Corners and libraries
+# ------------------------------------------------------------------------------
+# The standard cells come first because the first library sets the units (ps).
+# The SRAMs have one typical view, which serves both corners.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach vt {L R SL} {
+        foreach group {AO OA SIMPLE} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_211120.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+proc read_views {} {
+    global platform macro_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macro_masters {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stage input and output
+# ------------------------------------------------------------------------------
+proc load_netlist {netlist} {
+    read_views
+    read_verilog $netlist
+    link_design portrush
+    read_constraints
+}
+
+proc load_stage {stage} {
+    global build
+    read_db $build/$stage.odb
+    read_constraints
+}
+
+# Behind the clock tree the port budgets count from the mean arrival at the
+# registers, which the constraints find once clock_tree_built is set.
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $platform/setRC.tcl
+    # M8 and M9 carry only the grid. The platform gives them no resistance,
+    # which stops the grid analysis, so the extraction rules' values are set.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+proc save_stage {stage} {
+    global build
+    write_db  $build/$stage.odb
+    write_def $build/$stage.def
+    write_verilog $build/$stage.v
+}
