@@ -101,7 +101,7 @@ single transfers, and ``ahb_hburst`` and ``ahb_hprot`` are ignored. A transfer
 starts where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 at a
 rising edge of ``hclk``.
 
-A read ends with no wait state. A write takes one wait state, because the
+A read ends with no wait state. Every write takes one wait state, because the
 slave judges the write data before it answers. An ERROR response takes the
 usual two cycles: ``ahb_hreadyout`` 0 with ``ahb_hresp`` 1, then both 1. A
 transfer that receives ERROR changes nothing.
@@ -114,7 +114,10 @@ register. A write receives ERROR in the further cases of section 3.3.
 ----------------
 
 The register map is listed below. The data and command registers have no
-reset. Reads of the read-data registers return the last read command's result.
+reset. Reads of the read-data registers return the last read command's result
+while STATUS busy is 0, and 0 while it is 1. A read of CMD returns all 32 bits
+of the last command word taken, ignored bits included. ``ahb_hrdata`` is 0
+outside the data phase of an OKAY read.
 
 =======  ========  ====  ==========================================================
 Address  Name      Type  Contents
@@ -213,16 +216,20 @@ cycle, and the token takes that slot.
 --------------
 
 ``rst_n`` at 0 resets the lanes and the core side of table access, and leaves
-the AHB side running. Every pass in flight is dropped. ``ingN_ready`` and
-``depN_valid`` fall at the first rising edge of ``clk`` that sees the reset
-and stay 0 until two edges after ``rst_n`` rises; ``ingN_ready`` rises one
-cycle later, and a pass offered in that cycle is taken. Tables, MTU profiles,
-source addresses and the block number keep their contents. The fragment
-identification counts restart at 0.
+the AHB side running. Both edges of ``rst_n`` pass a two-flop synchroniser on
+``clk``, so the core reset begins two rising edges after ``rst_n`` falls and
+ends two rising edges after it rises. ``ingN_ready`` and ``depN_valid`` are 0
+for the whole core reset, from its first cycle, so no pass is taken or offered
+while the lanes are in reset. Every pass in flight is dropped. ``ingN_ready``
+rises in the first cycle after the core reset ends, and a pass offered in that
+cycle is taken. Tables, MTU profiles, source addresses and the block number
+keep their contents. The fragment identification counts restart at 0.
 
 A command token that has not acted when the reset arrives is cancelled. The
 command keeps its request and runs again once the reset has ended, so every
-command acts at least once, and a repeated write leaves the same entry. STATUS
+command acts at least once, and a repeated write leaves the same entry. A
+command that has already finished in every lane and raised its acknowledge
+keeps the acknowledge through the reset and does not run again. STATUS
 core in reset follows the core reset through a two-flop synchroniser on
 ``hclk``. A CMD write while it reads 1 receives ERROR. A command written
 within that synchroniser's delay of a core reset either receives ERROR or
@@ -235,9 +242,10 @@ runs after the reset.
 During the reset ``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0, and no transfer
 is taken. The first transfer after ``ahb_hresetn`` rises is taken.
 
-A command that the core has begun runs to its end. STATUS busy reads 1 from
-the reset until the core has finished and the core's active state has crossed
-back, so new DATA and CMD writes are refused until then and the held
+A command that the core has begun runs to its end. STATUS busy and core in
+reset both read 1 from the reset until the core's state has crossed back
+through their synchronisers (STATUS reads 0x23 in the first cycles after a
+fabric reset). Busy stays 1 until the core has finished, so new DATA and CMD writes are refused until then and the held
 registers cannot change under a running command. A command whose request had
 not reached the core is dropped. Software that resets the fabric in the middle
 of a command reads STATUS until busy is 0 and repeats the command.

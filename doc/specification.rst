@@ -375,31 +375,34 @@ register and S14 the output register, so a pass takes 14 cycles from input
 register to output register, within the 16-cycle limit. The work of each stage
 is listed below.
 
-=====  ===========================  ===========================  ======================
-Stage  Pass 1                       Pass 2                       Pass 3
-=====  ===========================  ===========================  ======================
-S0     input register               input register               input register
-S1     outer L2 and L3 offsets      family, destination          IPv6 and SRH checks, P
-S2     UDP, VXLAN, VNI, strip       prefix mask, route key       fragment size
-S3     VNI hashes, flow hash        route hashes
-S4     VNI way addresses            route way addresses
-S5     VNI read, compare, select    route read, compare, select
-S6                                  policy address
-S7                                  policy read
-S8                                  SID list index, address
-S9                                  SID read
-S10                                 header build                 fragment header build
-S11                                 SID placement                header overlay
-S12    metadata                     MTU compare, metadata        metadata
-S13    output select                output select                output select
-S14    output register              output register              output register
-=====  ===========================  ===========================  ======================
+=====  ================================  ================================  ==========================
+Stage  Pass 1                            Pass 2                            Pass 3
+=====  ================================  ================================  ==========================
+S0     input register                    input register                    input register
+S1     outer offsets and checks          family, masked destination
+S2     UDP, VXLAN, inner fields, strip   route key                         SRH checks, P
+S3     way hashes, flow hash, checks     way hashes                        fragment size, MTU check
+S4     macro address phase               macro address phase
+S5     VNI compare and select            route compare and select
+S6                                       policy address phase
+S7                                       policy read, hash remainders
+S8                                       list index, new length            length P + 8
+S9                                       SID address phase
+S10                                      SID read, header, SID placement   identification
+S11    next pass 2                       MTU compare, next pass            fragment overlay
+S12    exception override                exception override                exception override
+S13    pipeline register                 pipeline register                 pipeline register
+S14    output register                   output register                   output register
+=====  ================================  ================================  ==========================
 
 Each table read, with its four-way compare and result select, is one cycle
-(S5, S7, S9), because the RAM output is used in the cycle of its 218 ps
-clock-to-output. The address of every macro comes straight from a stage
-register. The remainders ``flow hash mod k`` for k = 1 to 8 are formed in
-early stages, so that S8 only selects one and adds the list base.
+(S5 for the VNI and route ways, S7 for the policy, S10 for the SIDs), because
+the RAM output is used in the cycle of its 218 ps clock-to-output. The address
+of every macro comes straight from a register that is loaded one stage
+earlier and held while the lane is stalled. The remainders ``flow hash mod
+k`` are formed in S7, so that S8 only selects one and adds the list base.
+Every check sets its exception code as it is found, and S12 replaces the
+output of a failed pass with the input window and zero lengths.
 
 4.2 Stall and skid buffers
 --------------------------
@@ -422,10 +425,10 @@ A table command reaches a lane as a token. The token takes the next input
 slot in which no pass is accepted; if none has come within 64 cycles the lane
 holds ``ing*_ready`` low for one cycle to make one. The token carries its data
 in the window bits of its slot and acts at the stage that reads its table:
-S4/S5 for the VNI and route ways, S6/S7 for the policy, S8/S9 for the SIDs,
-S10 for source addresses and the block number, and S12 for MTU profiles. A
-read captures the raw entry there and returns it when the token leaves S13. A
-token is never sent to the deparser.
+S4 for the VNI and route ways, S6 for the policy, S9 for the SIDs, and S10
+for the MTU profiles, source addresses and block number, which S10 and S11
+read. A read captures the raw entry there and returns it one cycle after the
+token leaves S13. A token is never sent to the deparser.
 
 5. Memories
 ===========

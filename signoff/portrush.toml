@@ -1,0 +1,82 @@
+# ============================================================================
+# portrush.toml : sign-off configuration of the portrush block
+# ============================================================================
+include = "signoff/portrush.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/portrush_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/portrush_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The power run reads copies of the kit's views without their placeholder
+# internal and leakage power; the macros count at the specification's figure.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset passes the two-flop synchroniser in reset_sync on both edges"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchroniser so that rst_n drives the core reset directly in test"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_slave.request", "u_command_dispatcher.acknowledge", "u_command_dispatcher.active", "u_reset_sync.stage2"]
+reason = "command request into clk; acknowledge, core active and core reset state into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_slave.command", "u_ahb_slave.data"]
+reason = "the command and data registers are held from the command write until the acknowledge; the core copies them when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_command_dispatcher.read_data"]
+reason = "the read result is written before the acknowledge rises and read by the slave only while busy, which follows the synchronised acknowledge and active state, is low"
