@@ -67,6 +67,7 @@
    "+test=workload",
    "+test=random +seed=1",
    "+test=random +seed=2",
+   "+test=random +seed=3",
    "+test=commands",
    "+test=core_reset",
    "+test=fabric_reset",

@@ -80,3 +80,16 @@ reason = "the command and data registers are held from the command write until t
 scheme = "qualified"
 from   = ["u_command_dispatcher.read_data"]
 reason = "the read result is written before the acknowledge rises and read by the slave only while busy, which follows the synchronised acknowledge and active state, is low"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["dep0_length[0]", "dep0_length[1]", "dep0_length[2]", "dep0_length[7]", "dep0_consumed[0]", "dep0_consumed[1]", "dep0_consumed[7]", "dep1_length[0]", "dep1_length[1]", "dep1_length[2]", "dep1_length[7]", "dep1_consumed[0]", "dep1_consumed[1]", "dep1_consumed[7]"]
+reason = "every length is a multiple of 8 and every consumed count a multiple of 4, both below 128, so these bits are always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts run as single transfers and protection is ignored; htrans[1] alone tells a transfer from IDLE and BUSY"
