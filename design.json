@@ -82,7 +82,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/settings.tcl",
+  "config": "flow/settings/common.tcl",
   "sdc": [
    "constraints/portrush_func.sdc"
   ]

@@ -19,7 +19,14 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  // Test mode bypass
-  assign rst = test_mode ? !rst_n_async : !stage2;
+  // Test mode bypass. The two terms are kept apart so that synthesis builds
+  // no consensus term, which would leave rst_n on the functional path even
+  // with test_mode held at 0.
+  (* keep *) logic bypass_reset;
+  (* keep *) logic synchronised_reset;
+
+  assign bypass_reset       = test_mode & !rst_n_async;
+  assign synchronised_reset = !test_mode & !stage2;
+  assign rst                = bypass_reset | synchronised_reset;
 
 endmodule
