@@ -24,23 +24,28 @@ module lane_output (
 
   localparam int ENTRY_WIDTH = 1024 + 64 + 4 + 5;
 
-  logic                   push;
-  logic                   pop;
-  logic                   out_valid;
-  logic                   first_valid;
-  logic                   second_valid;
-  logic [ENTRY_WIDTH-1:0] entry_in;
-  logic [ENTRY_WIDTH-1:0] out_entry;
-  logic [ENTRY_WIDTH-1:0] first_entry;
-  logic [ENTRY_WIDTH-1:0] second_entry;
-  logic [6:3]             out_length;
-  logic [6:2]             out_consumed;
+  logic                        push;
+  logic                        pop;
+  logic                        out_valid;
+  logic                        first_valid;
+  logic                        second_valid;
+  logic                        out_load;
+  logic                        skid_push;
+  logic                        skid_pop;
+  logic                        skid_write;
+  logic                        skid_read;
+  logic [ENTRY_WIDTH-1:0]      entry_in;
+  logic [1:0][ENTRY_WIDTH-1:0] skid_entry;
+  logic [ENTRY_WIDTH-1:0]      out_next;
+  logic [ENTRY_WIDTH-1:0]      out_entry;
+  logic [6:3]                  out_length;
+  logic [6:2]                  out_consumed;
 
   // ==========================================================================
   // Occupancy
   // ==========================================================================
 
-  // Entries fill in order: output register, first skid, second skid
+  // Occupancy fills in order: output register, first skid, second skid
   assign push = incoming & ~stall;
   assign pop  = out_valid & dep_ready;
 
@@ -61,34 +66,59 @@ module lane_output (
   end
 
   // ==========================================================================
+  // Skid pointers
+  // ==========================================================================
+
+  // A pass goes straight to the output register only when no older pass
+  // waits in the skid.
+  assign out_load  = pop ? first_valid | push : push & ~out_valid;
+  assign skid_pop  = out_load & first_valid;
+  assign skid_push = push & ~(out_load & ~first_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+      skid_read  <= 1'b0;
+    end else begin
+      if (skid_push) begin
+        skid_write <= ~skid_write;
+      end
+      if (skid_pop) begin
+        skid_read <= ~skid_read;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Entries
   // ==========================================================================
 
-  // Selects depend only on occupancy, and dep_ready reaches only the enables
+  // Both skid entries load only from S13, whose flops store the complement,
+  // so each skid flop takes the S13 flop output with no inverter.
   assign entry_in = {window, meta, length, consumed};
 
-  stage_register #(.WIDTH(ENTRY_WIDTH)) u_out (
+  for (genvar index = 0; index < 2; index++) begin : g_skid
+    stage_register #(.WIDTH(ENTRY_WIDTH)) u_skid (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (skid_push & (skid_write == index)),
+      .d       (entry_in),
+      .q       (skid_entry[index])
+    );
+  end
+
+  // Selects depend only on occupancy, and dep_ready reaches only the enables
+  assign out_next = first_valid ? skid_entry[skid_read] : entry_in;
+
+  // The output register stores the complement, so its flops drive the
+  // deparser pins with no gate between. Its select then takes the skid flop
+  // outputs directly and needs one inverter a bit, on entry_in.
+  stage_register #(.WIDTH(ENTRY_WIDTH), .INVERT(1'b1)) u_out (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (pop ? first_valid | push : push & ~out_valid),
-    .d       (first_valid ? first_entry : entry_in),
+    .enable  (out_load),
+    .d       (out_next),
     .q       (out_entry)
-  );
-
-  stage_register #(.WIDTH(ENTRY_WIDTH)) u_first_skid (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (pop ? second_valid | (push & first_valid) : push & out_valid & ~first_valid),
-    .d       (second_valid ? second_entry : entry_in),
-    .q       (first_entry)
-  );
-
-  stage_register #(.WIDTH(ENTRY_WIDTH)) u_second_skid (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (push & ~pop & first_valid & ~second_valid),
-    .d       (entry_in),
-    .q       (second_entry)
   );
 
   // ==========================================================================

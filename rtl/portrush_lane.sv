@@ -959,6 +959,7 @@ module portrush_lane #(
 
   lane_config u_config (
     .clk            (clk),
+    .scan_en        (scan_en),
     .write_mtu      (config_write & stage9.capture[4]),
     .write_source   (config_write & stage9.capture[5]),
     .write_block    (config_write & stage9.capture[6]),
