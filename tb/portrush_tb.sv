@@ -14,6 +14,11 @@ module portrush_tb;
   localparam int  LATENCY_LIMIT  = 16;
   localparam int  SLOT_WAIT      = 64;
 
+  // No pass reaches the output register within 14 cycles of a core reset,
+  // so no stall can fill the input skid, and no token has waited long
+  // enough for a forced slot. Ready must stay 1 over these cycles.
+  localparam int  RESET_READY_CYCLES = 12;
+
   // Bus signals change a little after the hclk edge, so that no simulator
   // can let the slave see a change at the edge that launched it.
   localparam real DRIVE_DELAY_NS = 0.2;
@@ -447,8 +452,9 @@ module portrush_tb;
   // 1 at the first two edges, and passes taken or delivered there count as
   // usual; from the third edge on both read 0, and every pass still in
   // flight is dropped there. After rst_n rises the reset lasts two more
-  // edges, and ready must read 1 at the third. The check runs before the
-  // lane monitors, so that a lane still open in reset is reported as such.
+  // edges, and ready must read 1 at the third and the cycles after it. The
+  // check runs before the lane monitors, so that a lane still open in reset
+  // is reported as such.
   function automatic void check_core_reset();
     if (!armed || reset_edges == 0)
       return;
@@ -461,8 +467,10 @@ module portrush_tb;
           (ing_ready[lane] !== 1'b0 || dep_valid[lane] !== 1'b0))
         fail($sformatf("lane %0d: ready %b valid %b at edge %0d after core reset", lane,
                        ing_ready[lane], dep_valid[lane], release_edges + 1));
-      if (rst_n !== 1'b0 && reset_edges >= 2 && release_edges == 2 && ing_ready[lane] !== 1'b1)
-        fail($sformatf("lane %0d: ready %b at edge 3 after core reset", lane, ing_ready[lane]));
+      if (rst_n !== 1'b0 && reset_edges >= 2 && release_edges >= 2 &&
+          release_edges < 2 + RESET_READY_CYCLES && ing_ready[lane] !== 1'b1)
+        fail($sformatf("lane %0d: ready %b at edge %0d after core reset", lane, ing_ready[lane],
+                       release_edges + 1));
     end
   endfunction
 
@@ -490,7 +498,7 @@ module portrush_tb;
       release_edges++;
       if (reset_edges == 1 && release_edges == 1)
         drop_in_flight();
-      if (release_edges == 4)
+      if (release_edges == 2 + RESET_READY_CYCLES)
         reset_edges = 0;
     end
   endfunction
@@ -505,6 +513,7 @@ module portrush_tb;
 
   localparam int READY_ALWAYS     = 0;
   localparam int READY_RANDOM     = 1;
+  localparam int READY_SLOT       = 2;
 
   int          traffic_kind   [LANES];
   int          load_percent   [LANES];
@@ -514,6 +523,9 @@ module portrush_tb;
   int          ready_kind     [LANES];
   int          ready_left     [LANES];
   logic        ready_value    [LANES];
+  int          slot_delay     [LANES];
+  int          slot_stall     [LANES];
+  longint      slot_seen      [LANES];
   pass_input_t directed       [LANES][$];
   pass_input_t pass_list      [LANES][$];
   int          list_next      [LANES];
@@ -558,11 +570,19 @@ module portrush_tb;
     end
   endtask
 
-  // Deparser stalls of one, two, three and many cycles between ready runs
+  // Deparser stalls of one, two, three and many cycles between ready runs,
+  // or one short stall a set delay after ready falls. The stall itself
+  // makes ready fall again, which is ignored for a while.
   task automatic drive_ready(int lane);
     int kind;
     case (ready_kind[lane])
       READY_ALWAYS: dep_ready[lane] <= 1'b1;
+      READY_SLOT: begin
+        if (ing_ready[lane] !== 1'b1 && reset_edges == 0 && cycle > slot_seen[lane] + 32)
+          slot_seen[lane] = cycle;
+        dep_ready[lane] <= !(cycle >= slot_seen[lane] + slot_delay[lane] &&
+                             cycle < slot_seen[lane] + slot_delay[lane] + slot_stall[lane]);
+      end
       default: begin
         if (ready_left[lane] == 0) begin
           if (ready_value[lane]) begin
@@ -1489,10 +1509,156 @@ module portrush_tb;
       table_read(lane, TABLE_POLICY, 0, plan.policy_bad[0]);
       for (way = 0; way < 4; way++)
         table_read(lane, TABLE_SID, way, int'(latest[lane].policy[plan.policy_good[lane]][62:55]));
-      table_read(lane, TABLE_MTU, 0, 15 * lane);
-      table_read(lane, TABLE_SOURCE, 0, 7 * lane);
       table_read(lane, TABLE_BLOCK, 0, 0);
     end
+  endtask
+
+  // Every MTU profile and source address, including those that no policy
+  // of the plan selects
+  task automatic read_every_register();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int profile = 0; profile < 16; profile++)
+        table_read(lane, TABLE_MTU, 0, profile);
+      for (int source = 0; source < 8; source++)
+        table_read(lane, TABLE_SOURCE, 0, source);
+    end
+  endtask
+
+  // An index that no lookup of the plan reads in any way, or for the SID
+  // table a list that no policy reaches
+  function automatic int unused_index(int table_id);
+    bit         used   [256];
+    vni_key_t   vnis   [$];
+    route_key_t routes [$];
+    vnis   = {plan.vni_present, plan.vni_absent};
+    routes = {plan.route_present, plan.route_absent};
+    for (int i = 0; i < 256; i++)
+      used[i] = 0;
+    for (int way = 0; way < 4; way++)
+      case (table_id)
+        TABLE_VNI:
+          foreach (vnis[i])
+            used[reference::vni_hash(vnis[i].vni, way)] = 1;
+        TABLE_ROUTE:
+          foreach (routes[i])
+            used[reference::route_hash(traffic_plan::route_key(routes[i]), way)] = 1;
+        default:
+          for (int i = 0; i < 256; i++)
+            used[i] = used[i] | latest[0].sid_written[way][i];
+      endcase
+    for (int i = 255; i >= 0; i--)
+      if (!used[i])
+        return i;
+    return -1;
+  endfunction
+
+  // Random contents that differ, in the bits a read returns, from what the
+  // four ways hold at the index
+  function automatic logic [127:0] distinct_entry(int table_id, int index);
+    logic [127:0] data;
+    logic [127:0] care;
+    bit           clash;
+    care = ~ignored_bits(table_id);
+    if (table_id == TABLE_VNI)
+      care[127:64] = '0;
+    do begin
+      data  = random_address();
+      clash = 0;
+      for (int way = 0; way < 4; way++)
+        if (((data ^ latest[0].read_entry(table_id, way, index)) & care) == '0)
+          clash = 1;
+    end while (clash);
+    return data;
+  endfunction
+
+  // A write to one way leaves the other three ways at its index as they
+  // were. The ways are written upwards and then downwards, so that every
+  // way is followed by a write to another, and read back in both lanes.
+  task automatic ways_at_one_index();
+    int tables [3] = '{TABLE_VNI, TABLE_ROUTE, TABLE_SID};
+    int index;
+    int way;
+    foreach (tables[i]) begin
+      index = unused_index(tables[i]);
+      if (index < 0) begin
+        fail($sformatf("table %0d: no index free of lookups", tables[i]));
+        continue;
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int step = 0; step < 4; step++) begin
+          way = (round == 0) ? step : 3 - step;
+          table_write(2'b11, tables[i], way, index, distinct_entry(tables[i], index));
+        end
+        for (int lane = 0; lane < LANES; lane++)
+          for (way = 0; way < 4; way++)
+            table_read(lane, tables[i], way, index);
+      end
+    end
+    note("four ways at one index");
+  endtask
+
+  // VNI writes at full load of pass one. The token makes its own slot, and a
+  // one-cycle deparser stall follows at a delay that steps from write to
+  // write, so that the token is held in the stage before the macro read
+  // while a pass 1 waits in the read stage. Each way in turn gets a tenant of
+  // its own for the traffic, in slots that no other key reads. Each write
+  // then gives another entry of that way its own contents again, so the
+  // passes see no change unless a write lands on the wrong index.
+  task automatic stalled_vni_writes();
+    vni_key_t vni;
+    int       home;
+    int       index;
+    int       others [$];
+    packet_t  packet;
+
+    for (int way = 0; way < 4; way++) begin
+      // Tenant in this way
+      vni.vrf         = plan.vni_present[1].vrf;
+      vni.prefix_code = plan.vni_present[1].prefix_code;
+      do
+        vni.vni = 24'(random_word());
+      while (plan.vni_known(vni.vni) || vni.vni == 24'hFFFFFF ||
+             latest[0].vni_written[way][reference::vni_hash(vni.vni, way)]);
+      home = reference::vni_hash(vni.vni, way);
+      for (int other = 0; other < 4; other++) begin
+        index = reference::vni_hash(vni.vni, other);
+        if (other == way)
+          table_write(2'b11, TABLE_VNI, way, home,
+                      {64'b0, vni_entry(1'b1, vni.vni, vni.vrf, vni.prefix_code)});
+        else if (!latest[0].vni_written[other][index])
+          table_write(2'b11, TABLE_VNI, other, index, '0);
+      end
+
+      // Traffic of that tenant alone
+      for (int lane = 0; lane < LANES; lane++)
+        pass_list[lane] = {};
+      for (int i = 0; i < 8; i++) begin
+        packet = packets::build(packets::random_shape(vni.vni, {random_word(), random_word()},
+                                                      1'(i % 2)));
+        for (int lane = 0; lane < LANES; lane++)
+          pass_list[lane].push_back(packets::first_pass(packet));
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        list_next[lane] = 0;
+      set_traffic(TRAFFIC_LIST, 100, 0, READY_SLOT);
+
+      // Unchanged rewrites of the way's other entries
+      others.delete();
+      for (int i = 0; i < 256; i++)
+        if (i != home && latest[0].vni_written[way][i] && latest[1].vni_written[way][i] &&
+            latest[0].vni[way][i] === latest[1].vni[way][i])
+          others.push_back(i);
+      for (int delay = 0; delay < 3; delay++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          slot_delay[lane] = delay;
+          slot_stall[lane] = 1;
+        end
+        index = others[random_range(0, others.size() - 1)];
+        table_write(2'b11, TABLE_VNI, way, index, {64'b0, latest[0].vni[way][index]});
+      end
+      note($sformatf("VNI writes under stalls in way %0d", way));
+    end
+    drain();
   endtask
 
   // Table writes during traffic, each in one lane or both. A change is seen
@@ -1568,6 +1734,8 @@ module portrush_tb;
     refused_transfers();
     refused_commands();
     read_every_table();
+    read_every_register();
+    ways_at_one_index();
 
     // Changes under 85% load, no bubble needed
     focus_lists(16);
@@ -1615,6 +1783,9 @@ module portrush_tb;
     set_traffic(TRAFFIC_LIST, 85, 20, READY_RANDOM);
     ordered_changes(14, "85% load with stalls");
     drain();
+
+    // VNI writes at full load, a short stall after each slot
+    stalled_vni_writes();
   endtask
 
   // -------------------------------------------------------------- core reset
@@ -2031,6 +2202,9 @@ module portrush_tb;
       ready_kind[lane]      = READY_ALWAYS;
       ready_left[lane]      = 0;
       ready_value[lane]     = 1'b1;
+      slot_delay[lane]      = 0;
+      slot_stall[lane]      = 1;
+      slot_seen[lane]       = -100;
       list_next[lane]       = 0;
       taken_now[lane]       = 0;
       for (int code = 0; code < 16; code++)
