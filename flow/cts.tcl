@@ -23,8 +23,127 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+# Each stage register's clock gate drives about 1,100 registers spread over
+# both strips. Adjacent stages then sat on separate gated branches that split
+# at the root, and their 5% derates and the builder's imbalance cost hold
+# buffers on every QN to D wire. Each gate is copied into every region of
+# about gate_region_size registers where it has registers, so that the
+# stages of one region part only at the tree's leaves.
+proc split_by_place {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set by_x [lsort -real -index 1 $items]
+    set by_y [lsort -real -index 2 $items]
+    set width  [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    set sorted [expr {$width >= $height ? $by_x : $by_y}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+set gated {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$pin isOutputSignal]} continue
+        lassign [$pin getAvgXY] found x y
+        lappend gated [list $pin $x $y $gate]
+    }
+}
+
+set copies {}
+foreach region [split_by_place $gated $gate_region_size] {
+    set members {}
+    foreach sink $region {
+        dict lappend members [lindex $sink 3] $sink
+    }
+    dict for {gate group} $members {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        if {![dict exists $copies $gate]} {
+            dict set copies $gate 0
+            set copy $gate
+        } else {
+            dict incr copies $gate
+            set index [dict get $copies $gate]
+            set output [[$gate findITerm GCLK] getNet]
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            set net [odb::dbNet_create $block "[$output getName]_copy$index"]
+            $net setSigType CLOCK
+            foreach term {CLK ENA SE} {
+                [$copy findITerm $term] connect [[$gate findITerm $term] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach sink $group {
+                set pin [lindex $sink 0]
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        $copy setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+        $copy setPlacementStatus PLACED
+    }
+}
+set copy_count 0
+dict for {gate count} $copies { incr copy_count $count }
+puts "Clock gates: [dict size $copies] copied into [expr {[dict size $copies] + $copy_count}]"
+
+# ------------------------------------------------------------------------------
+# Enable fanout
+# ------------------------------------------------------------------------------
+# The copies of one gate share its enable, which now reaches across the
+# lane. A tree of buffers, each driving the nearest enable_fanout pins, keeps
+# the enable ahead of the gates' clock.
+set enables {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set pin [$gate findITerm ENA]
+    lassign [$pin getAvgXY] found x y
+    dict lappend enables [[$pin getNet] getName] [list $pin $x $y]
+}
+set enable_buffers 0
+dict for {name pins} $enables {
+    while {[llength $pins] > $enable_fanout} {
+        set inputs {}
+        foreach group [split_by_place $pins $enable_fanout] {
+            set sum_x 0.0
+            set sum_y 0.0
+            set loads {}
+            foreach item $group {
+                lassign $item pin x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend loads [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            set buffer [insert_buffer -buffer_cell $enable_buffer -load_pins $loads \
+                            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                            -buffer_name enable_fanout -net_name enable_fanout]
+            set inst [$block findInst [get_full_name $buffer]]
+            lappend inputs [list [$inst findITerm A] $x $y]
+            incr enable_buffers
+        }
+        set pins $inputs
+    }
+}
+puts "Clock gates: $enable_buffers enable buffers"
+
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
+set_dont_use $gate_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$hook_cts_options
 
@@ -104,8 +223,86 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+# The gated branches end at latencies up to 100 ps apart, so a fixed lift can
+# clock a macro after the registers that capture its read data. Each macro's
+# buffer moves up the tree until the macro is clocked sram_clock_lead ps
+# before the earliest of the registers on its worst paths.
+proc arrival_at {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+foreach name [dict keys $sram_clocks] {
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set buffer ""
+    foreach pin [[$clock_pin getNet] getITerms] {
+        if {[$pin isOutputSignal]} { set buffer [$pin getInst] }
+    }
+    for {set level 0} {$level < 8} {incr level} {
+        set capture ""
+        foreach path [find_timing_paths -from [get_pins $name/clk] -path_delay max -corner slow \
+                          -group_path_count 50 -endpoint_path_count 1] {
+            set register [get_full_name [get_property [get_property $path endpoint] instance]]
+            if {[catch {arrival_at $register/CLK} time] || $time eq ""} continue
+            if {$capture eq "" || $time < $capture} { set capture $time }
+        }
+        set launch [arrival_at $name/clk]
+        if {$capture eq "" || $launch <= $capture - $sram_clock_lead} break
+        set feed [[$buffer findITerm A] getNet]
+        set driver ""
+        foreach pin [$feed getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    }
+    puts [format "Clock: %s at %.1f ps, %d levels up" $name [arrival_at $name/clk] $level]
+}
+estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
+
+# ------------------------------------------------------------------------------
+# Delay cells at the inputs
+# ------------------------------------------------------------------------------
+# An input may change right at the registers' mean clock arrival, and the 5%
+# derates on both clock paths, which share no common path, then cost about
+# 25 ps of hold at the fast corner. The buffer behind each such port steps up
+# the delay cells until hold is met where its setup slack allows, so that the
+# port needs no hold buffer of its own.
+set input_buffers {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getName] in $input_delay_cells
+            || [string match BUF* [[$inst getMaster] getName]]} {
+            lappend input_buffers $inst
+        }
+    }
+}
+for {set step 0} {$step < [llength $input_delay_cells]} {incr step} {
+    set sized 0
+    foreach inst $input_buffers {
+        set output [get_pins [$inst getName]/Y]
+        set hold  [get_property $output slack_min]
+        set setup [get_property $output slack_max]
+        if {$hold eq "" || $hold >= $hold_margin || $setup < $input_setup_reserve} continue
+        set index [lsearch -exact $input_delay_cells [[$inst getMaster] getName]]
+        if {$index + 1 >= [llength $input_delay_cells]} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $input_delay_cells [expr {$index + 1}]]]
+        incr sized
+    }
+    puts "Inputs: $sized port buffers one delay cell up"
+    if {!$sized} break
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -4,6 +4,15 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Clock gate copies
+# ------------------------------------------------------------------------------
+# Gated registers are cut into regions of about gate_region_size registers,
+# and each clock gate gets one copy in every region where it has registers.
+set gate_region_size     200
+set enable_fanout        6
+set enable_buffer        BUFx6f_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
@@ -11,3 +20,15 @@ set cts_root_buffer      BUFx16f_ASAP7_75t_SL
 set cts_max_skew         30
 set sram_clock_buffer    BUFx12_ASAP7_75t_SL
 set sram_clock_lift      2
+set sram_clock_lead      60
+
+# The DC clock gates set up their enable about 45 ps later than the others
+set gate_dont_use        {ICGx*DC_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+# Port buffers step up this list, slowest last, while their setup slack stays
+# above input_setup_reserve ps
+set input_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set input_setup_reserve  100
