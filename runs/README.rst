@@ -15,4 +15,9 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 1    283cc28   placement   +23.8      0           +0.15     --        --     50,642       r01_first_flow
 1    283cc28   route       +4.07      0           -0.50     0         0      52,910       r01_first_flow
+2    283cc28   sign-off    -0.7       -0.8        -0.23     --        0      --           r02_signoff_first
+3    42e4a93   placement   -42.3      -249        --        --        --     50,032       r03_gate_regions
+3    42e4a93   cts         +3.67      0           +4.84     --        --     51,533       r03_gate_regions
+3    42e4a93   route       +18.7      0           +5.30     0         0      51,905       r03_gate_regions
+3    42e4a93   eco (Vt)    +10.1      0           +6.18     --        0      --           r03_gate_regions
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
