@@ -87,8 +87,9 @@ any exception            0           0              0
 
 With the deparser always ready, a lane returns one pass a cycle, 14 cycles
 after its input register took it. The latency from input register to output
-register is at most 16 cycles whatever the traffic; a deparser stall delays
-the output by the stalled cycles.
+register is at most 16 cycles whatever the traffic. A deparser stall delays
+the output by the stalled cycles and by up to two more for each stall,
+because the stall is registered and takes a cycle to start and to end.
 
 3. Registers
 ============
@@ -244,8 +245,10 @@ is taken. The first transfer after ``ahb_hresetn`` rises is taken.
 
 A command that the core has begun runs to its end. STATUS busy and core in
 reset both read 1 from the reset until the core's state has crossed back
-through their synchronisers (STATUS reads 0x23 in the first cycles after a
-fabric reset). Busy stays 1 until the core has finished, so new DATA and CMD writes are refused until then and the held
+through their synchronisers (STATUS reads 0x23 in the first two cycles after
+a fabric reset). The first transfer after the reset is always taken: a read
+is answered normally, and a DATA or CMD write in those two cycles receives
+ERROR and changes nothing. Busy stays 1 until the core has finished, so new DATA and CMD writes are refused until then and the held
 registers cannot change under a running command. A command whose request had
 not reached the core is dropped. Software that resets the fabric in the middle
 of a command reads STATUS until busy is 0 and repeats the command.
