@@ -21,3 +21,15 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 3    42e4a93   route       +18.7      0           +5.30     0         0      51,905       r03_gate_regions
 3    42e4a93   eco (Vt)    +10.1      0           +6.18     --        0      --           r03_gate_regions
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
+
+The synthesised cell counts that decided the lane count are listed below.
+Two lanes stay, because every count is well under the 110,000 cells that one
+sign-off level fits on this machine.
+
+=========  ==========  ==========  ==========  ===================================
+Commit     LANES       Cells       Registers   Note
+=========  ==========  ==========  ==========  ===================================
+6398c7e    2           82,376      43,924      first synthesis, run 1
+ccc4ff1    2           71,215      43,928      skid and configuration entries gated
+ccc4ff1    1           37,277      22,205      the one-lane build, for comparison
+=========  ==========  ==========  ==========  ===================================
