@@ -20,6 +20,7 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 3    42e4a93   cts         +3.67      0           +4.84     --        --     51,533       r03_gate_regions
 3    42e4a93   route       +18.7      0           +5.30     0         0      51,905       r03_gate_regions
 3    42e4a93   eco (Vt)    +10.1      0           +6.18     --        0      --           r03_gate_regions
+4    42e4a93   sign-off    >= 0       0           -11.5     --        --     --           r04_signoff_partial
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.

@@ -1,7 +1,7 @@
 # ============================================================================
 # portrush.toml : sign-off configuration of the portrush block
 # ============================================================================
-include = "signoff/portrush.limits.toml"
+include = ["signoff/portrush.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
