@@ -9,8 +9,10 @@ FLOW  := $(BUILD)/flow
 
 # The build folder is a link on the team's machines; elsewhere it is made
 $(shell test -e $(BUILD) || mkdir -p $(BUILD))
+REAL_BUILD := $(realpath $(BUILD))
 
 include tools/tools.mk
+include tools/checks.mk
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -37,6 +39,7 @@ route_inputs     := $(FLOW)/cts.hash $(SETUP) flow/settings/route.tcl flow/route
 finish_inputs    := $(FLOW)/route.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
 .PHONY: all synth floorplan place cts route finish signoff early check-floorplan test-checks picture clean FORCE
+.PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci
 .SECONDARY:
 
 all: finish
@@ -81,13 +84,13 @@ $(FLOW)/%.done: $(FLOW)/%.hash
 # ------------------------------------------------------------------------------
 PLACED_DEF := $(FLOW)/place.def
 
-early: $(FLOW)/place.done
+early: $(FLOW)/place.done liberty
 	signoff run signoff/portrush.toml --early $(PLACED_DEF)
 
 check-floorplan: $(FLOW)/place.done
 	FLOW_DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/checks/floorplan_rules.tcl
 
-signoff: $(FLOW)/finish.done
+signoff: $(FLOW)/finish.done liberty
 	signoff run signoff/portrush.toml
 	$(MAKE) check-floorplan
 
@@ -103,6 +106,170 @@ picture: $(FLOW)/$(PICTURE_STAGE).done
 clean:
 	rm -rf $(FLOW)
 
-# The floorplan check must reject a layout that breaks its rules
-test-checks:
-	! FLOW_DEF=tests/cases/floorplan_bad/portrush_bad.def openroad -no_init -no_splash -exit scripts/checks/floorplan_rules.tcl
+# ------------------------------------------------------------------------------
+# Run-time SRAM views
+# ------------------------------------------------------------------------------
+# The power run reads copies of the kit's views without their placeholder
+# internal and leakage power.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_DIR     := $(BUILD)/lib
+SRAM_NAMES  := fakeram_256x64 fakeram_256x128
+SRAM_LIBS   := $(foreach name,$(SRAM_NAMES),$(LIB_DIR)/$(name).lib)
+
+liberty: $(SRAM_LIBS)
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib scripts/liberty/sram_power_copy.py
+	@mkdir -p $(LIB_DIR)
+	python3 scripts/liberty/sram_power_copy.py strip $< $@
+
+# The compare must pass on each copy and fail on a copy with one timing value
+# changed and on the kit's own view, which still holds internal power.
+test-liberty: $(SRAM_LIBS)
+	@mkdir -p $(LIB_DIR)/faults
+	@for name in $(SRAM_NAMES); do \
+		python3 scripts/liberty/sram_power_copy.py compare $(KIT_LIB_DIR)/$$name.lib $(LIB_DIR)/$$name.lib || exit 1; \
+		sed '0,/values ("0\./s//values ("1./' $(LIB_DIR)/$$name.lib > $(LIB_DIR)/faults/$$name.timing.lib; \
+		! python3 scripts/liberty/sram_power_copy.py compare $(KIT_LIB_DIR)/$$name.lib $(LIB_DIR)/faults/$$name.timing.lib || exit 1; \
+		! python3 scripts/liberty/sram_power_copy.py compare $(KIT_LIB_DIR)/$$name.lib $(KIT_LIB_DIR)/$$name.lib || exit 1; \
+	done
+	@echo "test-liberty: copies equal in timing, altered copies refused"
+
+# ------------------------------------------------------------------------------
+# Power and IR drop
+# ------------------------------------------------------------------------------
+# signoff/bumps.toml is committed; it follows the die and the M9 straps of
+# the floorplan, and check-bumps fails when it is stale.
+bumps: $(FLOW)/floorplan.done
+	python3 scripts/power/bumps.py $(FLOW)/floorplan.def signoff/bumps.toml
+
+check-bumps: $(FLOW)/floorplan.done
+	@mkdir -p $(BUILD)/power
+	@python3 scripts/power/bumps.py $(FLOW)/floorplan.def $(BUILD)/power/bumps.toml > /dev/null
+	@cmp -s signoff/bumps.toml $(BUILD)/power/bumps.toml \
+		|| { echo "check-bumps: signoff/bumps.toml is stale, run make bumps"; false; }
+	@echo "check-bumps: signoff/bumps.toml matches the floorplan"
+
+power: $(FLOW)/finish.done liberty
+	signoff run signoff/portrush.toml --only power,ir --out $(BUILD)/signoff/ir
+
+# ------------------------------------------------------------------------------
+# Equivalence of the final netlist with the RTL
+# ------------------------------------------------------------------------------
+# scan_out is taken off both designs and scan_en is held low; the scan paths
+# are covered by the shift simulation.
+EQ_DIR   := $(REAL_BUILD)/equivalence
+EQ_HINTS := $(REAL_BUILD)/$(patsubst $(BUILD)/%,%,$(FLOW))/synth/stages
+
+equivalence: $(FLOW)/finish.done
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	@$(call equivalence_reference,$(RTL_FILES),$(EQ_DIR)/in/reference.v)
+	@python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(EQ_DIR)/in/netlist.v --internal scan_out
+	@$(call equivalence,$(EQ_DIR),$(EQ_HINTS))
+
+# The same proof on a copy with dep0_valid inverted must end as not equivalent
+test-equivalence: $(FLOW)/finish.done
+	@rm -rf $(EQ_DIR)-fault && mkdir -p $(EQ_DIR)-fault/in
+	@$(call equivalence_reference,$(RTL_FILES),$(EQ_DIR)-fault/in/reference.v)
+	@python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(EQ_DIR)-fault/in/netlist.v \
+		--internal scan_out --invert dep0_valid
+	@status=0; $(call equivalence,$(EQ_DIR)-fault,$(EQ_HINTS)) || status=$$?; \
+		test $$status -eq 1 || { echo "test-equivalence: exit $$status, expected 1"; false; }
+	@echo "test-equivalence: the inverted output was found"
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the final netlist
+# ------------------------------------------------------------------------------
+SCAN         := $(BUILD)/scan
+SCAN_SOURCES := $(SCAN)/cells.v tests/scan/clock_gate_cells.sv $(foreach name,$(SRAM_NAMES),tb/macros/$(name).sv)
+
+$(SCAN)/cells.v: tests/scan/cell_models.tcl
+	@mkdir -p $(SCAN)
+	CELL_MODELS=$@ yosys -q -c tests/scan/cell_models.tcl > $(SCAN)/cells.log 2>&1 || { tail $(SCAN)/cells.log; false; }
+
+# $(call shift_run,NETLIST,NAME) simulates the shift on NETLIST, log in $(SCAN)/NAME.log
+shift_run = printf '%s\n' $(SCAN_SOURCES) $(1) tests/scan/scan_shift_tb.sv > $(SCAN)/$(2).f && \
+	$(call simulate,$(SCAN)/$(2).f,scan_shift_tb,+scan_flops=$$(grep -c '^ SDFH' $(1)),$(SCAN)/$(2).log)
+
+scan-sim: $(FLOW)/finish.done $(SCAN)/cells.v
+	@python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(SCAN)/netlist.v > /dev/null
+	@$(call shift_run,$(SCAN)/netlist.v,netlist) || { grep -E 'FAIL|error' $(SCAN)/netlist.log | head -20; false; }
+	@grep -E '^(chain|PASS)' $(SCAN)/netlist.log
+	@grep -q '^PASS:' $(SCAN)/netlist.log
+
+# ------------------------------------------------------------------------------
+# Control outputs known after reset, in four states
+# ------------------------------------------------------------------------------
+x-check:
+	sh tb/run_x_check.sh
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay and skew at port registers
+# ------------------------------------------------------------------------------
+clock-skew: $(FLOW)/finish.done
+	@mkdir -p $(BUILD)/clock_skew
+	@FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) openroad -no_init -no_splash -threads 4 -exit \
+		scripts/checks/clock_skew.tcl > $(BUILD)/clock_skew/final.log 2>&1; status=$$?; \
+		sed -n '/^corner/,$$p' $(BUILD)/clock_skew/final.log | grep -v '^\[' ; exit $$status
+
+# ------------------------------------------------------------------------------
+# Own checks on bad inputs
+# ------------------------------------------------------------------------------
+# Each check must fail on an input that breaks it: the floorplan rules on a
+# bad layout, the bump generator on a floorplan without M9 vias, the shift on
+# a netlist with one chain inverted, the four-state run on RTL whose hresp has
+# no reset, and the clock figures on a layout without a routed tree.
+CHECK_FAULTS := $(BUILD)/check_faults
+
+test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
+	@mkdir -p $(CHECK_FAULTS)
+	! FLOW_DEF=tests/cases/floorplan_bad/portrush_bad.def openroad -no_init -no_splash -exit \
+		scripts/checks/floorplan_rules.tcl > $(CHECK_FAULTS)/floorplan.log 2>&1
+	grep -v 'via8_9' $(FLOW)/floorplan.def > $(CHECK_FAULTS)/no_m9_vias.def
+	! python3 scripts/power/bumps.py $(CHECK_FAULTS)/no_m9_vias.def $(CHECK_FAULTS)/bumps.toml
+	python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(SCAN)/fault.v --invert 'scan_out[5]'
+	! { $(call shift_run,$(SCAN)/fault.v,fault); }
+	grep -q '^FAIL: chain 5 ' $(SCAN)/fault.log
+	sed 's/^\( *hresp *\)<= 1.b0;/\1<= hresp;/' rtl/ahb_slave.sv > $(CHECK_FAULTS)/ahb_slave.sv
+	! cmp -s rtl/ahb_slave.sv $(CHECK_FAULTS)/ahb_slave.sv
+	{ sed -e 's://.*::' -e '/^ *$$/d' -e 's:^rtl/ahb_slave.sv$$:$(CHECK_FAULTS)/ahb_slave.sv:' $(RTL_LIST); \
+		echo tb/macros/fakeram_256x64.sv; echo tb/macros/fakeram_256x128.sv; \
+		echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+		echo tb/portrush_x_tb.sv; } > $(CHECK_FAULTS)/x_check.f
+	! $(call simulate,$(CHECK_FAULTS)/x_check.f,portrush_x_tb,+period_ns=0.714,$(CHECK_FAULTS)/x_check.log)
+	grep -q 'ahb_hreadyout . ahb_hresp x' $(CHECK_FAULTS)/x_check.log
+	! FLOW_DEF=$(FLOW)/place.def FLOW_SDC=$(SDC_FUNC) openroad -no_init -no_splash -threads 4 -exit \
+		scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_skew.log 2>&1
+	grep -q '^FAIL: .* unrouted' $(CHECK_FAULTS)/clock_skew.log
+	@echo "test-checks: every check failed on its bad input"
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Runs the steps in order and stops at the first failure
+CI_STEPS := ci-bench finish ci-early check-bumps check-floorplan test-checks test-liberty equivalence scan-sim x-check
+
+ci-bench: liberty
+	signoff run signoff/portrush.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
+
+ci-early: $(FLOW)/place.done liberty
+	signoff run signoff/portrush.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+
+# A step that fails counts as a listed miss when signoff/pending holds a row
+# whose key is the step's name; any other failure ends the run.
+ci:
+	@passed=0; listed=""; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		elif grep -q "^$$step " signoff/pending; then \
+			echo "ci: $$step failed, listed in signoff/pending"; \
+			listed="$$listed $$step"; \
+		else \
+			echo "ci: $$step failed"; \
+			echo "ci: $$passed passed, 1 failed"; \
+			exit 1; \
+		fi; \
+	done; \
+	test -z "$$listed" || echo "ci: listed misses:$$listed"; \
+	echo "ci: $$passed passed, 0 failed"
