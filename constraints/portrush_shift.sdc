@@ -43,11 +43,3 @@ set_input_delay  {*}$fabric -max 3000 $fabric_inputs
 set_input_delay  {*}$fabric -min 0    $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0    $fabric_outputs
-
-# ------------------------------------------------------------------------------
-# Core reset into the fabric domain
-# ------------------------------------------------------------------------------
-# rst_n reaches hclk only at the D pin of the core-reset synchroniser's first
-# stage, which loads SI throughout shift, so that path carries nothing here.
-# The clk-to-hclk crossing bound would otherwise apply to the 3 ns input delay.
-set_false_path -from [get_ports rst_n] -to [get_clocks hclk]

@@ -68,12 +68,14 @@ module portrush #(
   // ==========================================================================
 
   logic rst;
+  logic rst_synchronised;
 
   reset_sync u_reset_sync (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .test_mode   (test_mode),
-    .rst         (rst)
+    .clk              (clk),
+    .rst_n_async      (rst_n),
+    .test_mode        (test_mode),
+    .rst              (rst),
+    .rst_synchronised (rst_synchronised)
   );
 
   // ==========================================================================
@@ -118,7 +120,7 @@ module portrush #(
     .data        (command_data),
     .acknowledge (acknowledge),
     .core_active (core_active),
-    .core_reset  (rst),
+    .core_reset  (rst_synchronised),
     .read_data   (read_data)
   );
 

@@ -6,7 +6,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_synchronised
 );
 
   logic stage1;
@@ -28,5 +29,9 @@ module reset_sync (
   assign bypass_reset       = test_mode & !rst_n_async;
   assign synchronised_reset = !test_mode & !stage2;
   assign rst                = bypass_reset | synchronised_reset;
+
+  // The fabric side reads the synchronised reset alone, so that rst_n never
+  // reaches an hclk flop, in test mode either.
+  assign rst_synchronised = !stage2;
 
 endmodule
