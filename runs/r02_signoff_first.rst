@@ -73,8 +73,10 @@ which the interface ignores. Both are listed under ``[[allow]]`` with their
 reasons.
 
 The shift-mode setup miss came from the clk-to-hclk crossing bound applied
-to rst_n's 3 ns shift input delay, on a path that ends at a D pin loading
-SI throughout shift; the shift SDC now names it as a false path.
+to rst_n's 3 ns shift input delay, on the test bypass into the core-reset
+synchroniser on hclk. A false path there left the crossing unbounded, which
+the early sign-off refused, so the fabric side now reads the synchroniser's
+own output and no path from rst_n reaches an hclk flop.
 
 The workload bench judged ``scan_out`` as 0, which the stitched netlist does
 not hold; that check was removed (commit after 235da80), so power and drop

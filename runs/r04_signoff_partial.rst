@@ -41,7 +41,8 @@ slack        open     setup met in both modes at every corner; hold misses below
 ============
 
 Setup now passes everywhere, including the input path that missed by 0.7 ps
-in run 2 and the shift path that the new false path removed. The remaining
+in run 2 and the shift path, which a false path removed in this run; that
+exception has since given way to an RTL change (see run 2's record). The remaining
 hold misses are all on input-port paths: the window inputs into the input
 skid in func, and rst_n and scan_in into their first flops in shift. Their
 budgets count from the mean clock arrival with no common-path credit, and
