@@ -8,3 +8,10 @@ set hook_place_options {-virtual_cts}
 
 # Clock tree: laypnr's builder spends skew on data paths unless bounded
 set hook_cts_options [list -max_skew $cts_max_skew]
+
+# Routed repair: laypnr repairs on extracted wires, routes the changes again
+# and takes back a round that made timing worse, in one command
+proc hook_routed_repair {rules setup_margin hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -setup_margin $setup_margin -hold_margin $hold_margin
+}
