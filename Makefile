@@ -34,11 +34,13 @@ export FLOW_NETLIST := $(FLOW)/synth.v
 synth_inputs     := $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 floorplan_inputs := $(FLOW)/synth.v $(SETUP) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 place_inputs     := $(FLOW)/floorplan.hash $(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl
-cts_inputs       := $(FLOW)/place.hash $(SETUP) flow/settings/cts.tcl flow/cts.tcl
+cts_inputs       := $(FLOW)/place.hash $(SETUP) flow/settings/cts.tcl flow/cts.tcl flow/buffer_tree.tcl
 route_inputs     := $(FLOW)/cts.hash $(SETUP) flow/settings/route.tcl flow/route.tcl
-finish_inputs    := $(FLOW)/route.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
+eco_shift_inputs := $(FLOW)/route.hash $(SETUP) flow/settings/eco.tcl flow/eco_shift.tcl
+eco_inputs       := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/eco.tcl flow/eco.tcl scripts/vt_share.tcl
+finish_inputs    := $(FLOW)/eco.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
-.PHONY: all synth floorplan place cts route finish signoff early check-floorplan test-checks picture clean FORCE
+.PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan test-checks picture clean FORCE
 .PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci
 .SECONDARY:
 
@@ -49,6 +51,8 @@ floorplan: $(FLOW)/floorplan.done
 place:     $(FLOW)/place.done
 cts:       $(FLOW)/cts.done
 route:     $(FLOW)/route.done
+eco_shift: $(FLOW)/eco_shift.done
+eco:       $(FLOW)/eco.done
 finish:    $(FLOW)/finish.done
 
 # ------------------------------------------------------------------------------
@@ -65,7 +69,9 @@ $(FLOW)/floorplan.hash: $(FLOW)/synth.done
 $(FLOW)/place.hash:     $(FLOW)/floorplan.done
 $(FLOW)/cts.hash:       $(FLOW)/place.done
 $(FLOW)/route.hash:     $(FLOW)/cts.done
-$(FLOW)/finish.hash:    $(FLOW)/route.done
+$(FLOW)/eco_shift.hash: $(FLOW)/route.done
+$(FLOW)/eco.hash:       $(FLOW)/eco_shift.done
+$(FLOW)/finish.hash:    $(FLOW)/eco.done
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -156,14 +162,17 @@ power: $(FLOW)/finish.done liberty
 # Equivalence of the final netlist with the RTL
 # ------------------------------------------------------------------------------
 # scan_out is taken off both designs and scan_en is held low; the scan paths
-# are covered by the shift simulation.
+# are covered by the shift simulation. The clock tree's clones of each clock
+# gate are folded back into the gate, because the proof pairs no register
+# behind a clone and ends with no answer after half an hour.
 EQ_DIR   := $(REAL_BUILD)/equivalence
 EQ_HINTS := $(REAL_BUILD)/$(patsubst $(BUILD)/%,%,$(FLOW))/synth/stages
 
 equivalence: $(FLOW)/finish.done
 	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	@$(call equivalence_reference,$(RTL_FILES),$(EQ_DIR)/in/reference.v)
-	@python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(EQ_DIR)/in/netlist.v --internal scan_out
+	@python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(EQ_DIR)/in/netlist.v \
+		--internal scan_out --merge-clock-gates
 	@$(call equivalence,$(EQ_DIR),$(EQ_HINTS))
 
 # The same proof on a copy with dep0_valid inverted must end as not equivalent
@@ -171,7 +180,7 @@ test-equivalence: $(FLOW)/finish.done
 	@rm -rf $(EQ_DIR)-fault && mkdir -p $(EQ_DIR)-fault/in
 	@$(call equivalence_reference,$(RTL_FILES),$(EQ_DIR)-fault/in/reference.v)
 	@python3 scripts/checks/netlist_copy.py $(FLOW)/final.v $(EQ_DIR)-fault/in/netlist.v \
-		--internal scan_out --invert dep0_valid
+		--internal scan_out --merge-clock-gates --invert dep0_valid
 	@status=0; $(call equivalence,$(EQ_DIR)-fault,$(EQ_HINTS)) || status=$$?; \
 		test $$status -eq 1 || { echo "test-equivalence: exit $$status, expected 1"; false; }
 	@echo "test-equivalence: the inverted output was found"
@@ -241,6 +250,40 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 		scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_skew.log 2>&1
 	grep -q '^FAIL: .* unrouted' $(CHECK_FAULTS)/clock_skew.log
 	@echo "test-checks: every check failed on its bad input"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SDC     := $(HANDOFF)/model_constraints
+HANDOFF_VIEWS   := portrush.gds portrush.lef portrush.v portrush_func.sdc portrush_shift.sdc \
+                   $(foreach corner,$(HANDOFF_CORNERS),portrush_$(corner).spef portrush_$(corner).lib)
+
+.PHONY: handoff
+
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/portrush_$(corner).lib)
+	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; done
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+$(HANDOFF)/views.done: $(FLOW)/finish.done $(SETUP) flow/handoff.tcl
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FLOW)/final.gds $(HANDOFF)/portrush.gds
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(call layout,flow/handoff.tcl,$(HANDOFF)/views.log)
+	@touch $@
+
+# The timing models are written without the inputs' driving cell, which the
+# top replaces with its own driver.
+$(HANDOFF_SDC)/portrush_func.sdc: $(HANDOFF)/views.done
+	@mkdir -p $(HANDOFF_SDC)
+	grep -v '^set_driving_cell' constraints/portrush_common.sdc > $(HANDOFF_SDC)/portrush_common.sdc
+	sed 's:constraints/portrush_common.sdc:$(HANDOFF_SDC)/portrush_common.sdc:' $(SDC_FUNC) > $@
+	grep -q '^source $(HANDOFF_SDC)/portrush_common.sdc' $@
+
+# One session a corner, with only that corner's libraries read
+$(HANDOFF)/portrush_%.lib: $(HANDOFF_SDC)/portrush_func.sdc flow/handoff_timing.tcl
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* FLOW_SDC=$(HANDOFF_SDC)/portrush_func.sdc \
+		$(call layout,flow/handoff_timing.tcl,$(HANDOFF)/timing_$*.log)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -486,12 +486,24 @@ core reset directly.
 -------------
 
 The outline is 3:1, with the core sized from the synthesised cell area and the
-29,494 um2 of macros at 62% utilisation. The macros sit in one central band,
-84 um tall, along the length of the block. Above it the north strip holds the
-input registers, parsers, hashes and early window stages; below it the south
-strip holds the late stages, header builders and output registers. The
-window crosses the band over the macros on M5 and M7 in one
-register-to-register stage.
+29,494 um2 of macros at 62% utilisation. It was frozen with the RTL at the
+values in the table below, which the synthesised cell area of 18,870 um2
+(flops counted at their scan twins) gave at 62%, with the height rounded to 75
+rows of 2.16 um. The core margin is 2.16 um on every side. The macros sit in
+one central band, 84 um tall, along the length of the block. Above it the
+north strip holds the input registers, parsers, hashes and early window
+stages; below it the south strip holds the late stages, header builders and
+output registers. The window crosses the band over the macros on M5 and M7 in
+one register-to-register stage.
+
+The frozen outline is given below.
+
+=========  ==========  ===========  ============
+Outline    Width (um)  Height (um)  Area (um2)
+=========  ==========  ===========  ============
+Die        486.000     166.320      80,831.5
+Core       481.680     162.000      78,032.2
+=========  ==========  ===========  ============
 
 Each lane's band runs, from the block's end towards its centre, the VNI ways
 (two columns of two), the route ways and then the SID ways. The two policy

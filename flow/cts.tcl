@@ -4,8 +4,12 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/buffer_tree.tcl
 load_stage place
 set block [ord::get_db_block]
+
+# Placement kept scan_en unbuffered for the tree below
+unset_dont_touch [get_nets scan_en]
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -31,18 +35,6 @@ foreach inst [$block getInsts] {
 # buffers on every QN to D wire. Each gate is copied into every region of
 # about gate_region_size registers where it has registers, so that the
 # stages of one region part only at the tree's leaves.
-proc split_by_place {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
-    set by_x [lsort -real -index 1 $items]
-    set by_y [lsort -real -index 2 $items]
-    set width  [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
-    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
-    set sorted [expr {$width >= $height ? $by_x : $by_y}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_by_place [lrange $sorted $half end] $limit]]
-}
-
 set gated {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -107,33 +99,38 @@ foreach gate [$block getInsts] {
     lassign [$pin getAvgXY] found x y
     dict lappend enables [[$pin getNet] getName] [list $pin $x $y]
 }
+# Repair must not rebuild an enable for some of its gates alone, so that the
+# copies of a gate and their enables stay equal by structure, which the
+# equivalence check relies on. The enable nets are therefore kept as built.
 set enable_buffers 0
 dict for {name pins} $enables {
-    while {[llength $pins] > $enable_fanout} {
-        set inputs {}
-        foreach group [split_by_place $pins $enable_fanout] {
-            set sum_x 0.0
-            set sum_y 0.0
-            set loads {}
-            foreach item $group {
-                lassign $item pin x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                lappend loads [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
-            }
-            set x [expr {$sum_x / [llength $group]}]
-            set y [expr {$sum_y / [llength $group]}]
-            set buffer [insert_buffer -buffer_cell $enable_buffer -load_pins $loads \
-                            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                            -buffer_name enable_fanout -net_name enable_fanout]
-            set inst [$block findInst [get_full_name $buffer]]
-            lappend inputs [list [$inst findITerm A] $x $y]
-            incr enable_buffers
-        }
-        set pins $inputs
+    set buffers [buffer_tree $pins [list $enable_fanout] [list $enable_buffer] enable_fanout]
+    [$block findNet $name] setDoNotTouch 1
+    foreach buffer $buffers {
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
     }
+    incr enable_buffers [llength $buffers]
 }
 puts "Clock gates: $enable_buffers enable buffers"
+
+# ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+# scan_en is constant in both modes, so repair leaves its slew alone, and the
+# gate copies above would hang on whichever branch their original had. The
+# tree is built here over every scan flop and clock gate, once the copies
+# stand.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_sinks [placed_sinks $scan_enable]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+if {[llength $scan_sinks] < $scan_flops} {
+    error "scan_en reaches [llength $scan_sinks] pins directly, fewer than the $scan_flops scan flops"
+}
+set scan_buffers [buffer_tree $scan_sinks $scan_enable_fanouts $scan_enable_buffers scan_enable]
+puts "Scan enable: [llength $scan_buffers] buffers over [llength $scan_sinks] pins"
 
 detailed_placement
 estimate_parasitics -placement

@@ -1,16 +1,27 @@
 # ==============================================================================
 # eco.tcl
-# Threshold voltage swap by gate slack on the routed design
+# Functional timing repair and Vt swap on the routed design
 # ==============================================================================
 
 source flow/setup.tcl
-source flow/settings/eco.tcl
 source scripts/vt_share.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco_shift
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Repair on extracted wires
+# ------------------------------------------------------------------------------
+# Hold at the global route left up to 5 ps less at sign-off, and slews behind
+# some hold buffers passed the limit, so both are repaired on the extracted
+# layout with a margin before the swap.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max > $reports/eco_before.rpt
+report_worst_slack -min >> $reports/eco_before.rpt
+hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
@@ -99,7 +110,9 @@ puts [format "Vt swaps: %d to RVT, %d to LVT, of %d cells in SLVT or LVT off the
 # Take back swaps on failing paths
 # ------------------------------------------------------------------------------
 # Several swapped cells can share one path, so each round restores the
-# swapped cells on every path under the floor and times again. Setup keeps
+# swapped cells on every path under the floor, and those that load its nets,
+# whose input capacitance changed with their threshold voltage, and times
+# again. Setup keeps
 # vt_setup_reserve ps, because sign-off extracts coupling that this does not.
 set setup_floor [expr {min($setup_before, $vt_setup_reserve)}]
 set hold_floor  [expr {min($hold_before, 0.0)}]
@@ -116,11 +129,19 @@ for {set round 1} {$round <= $vt_repair_rounds} {incr round} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
-                set name [get_full_name [get_property $pin instance]]
-                if {![dict exists $swapped $name]} continue
-                [$block findInst $name] swapMaster [dict get $swapped $name]
-                dict unset swapped $name
-                incr restored
+                set names [list [get_full_name [get_property $pin instance]]]
+                set net [[$block findInst [lindex $names 0]] findITerm [get_property $pin lib_pin_name]]
+                if {$net ne "NULL" && [set net [$net getNet]] ne "NULL"} {
+                    foreach load [$net getITerms] {
+                        lappend names [[$load getInst] getName]
+                    }
+                }
+                foreach name $names {
+                    if {![dict exists $swapped $name]} continue
+                    [$block findInst $name] swapMaster [dict get $swapped $name]
+                    dict unset swapped $name
+                    incr restored
+                }
             }
         }
     }

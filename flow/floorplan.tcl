@@ -36,8 +36,19 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($cell_area + $macro_area) / $core_utilisation}]
 set core_height [snap [expr {sqrt($core_area / $core_aspect)}] 2.16]
 set core_width  [snap [expr {$core_area / $core_height}] $placement_grid]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um at %.0f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilisation}]]
+
+# The outline is frozen with the RTL. A netlist that no longer fits it at the
+# utilisation limit stops the flow rather than moving the outline.
+lassign $frozen_core core_width core_height
+set utilisation [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: frozen core %.3f x %.3f um, utilisation %.1f%%" \
+    $core_width $core_height [expr {100 * $utilisation}]]
+if {$utilisation > $frozen_utilisation_limit} {
+    error [format "the netlist fills %.1f%% of the frozen core, over %.0f%%" \
+        [expr {100 * $utilisation}] [expr {100 * $frozen_utilisation_limit}]]
+}
 
 # The band holds 21 columns and 11 channels, with room at both ends for the
 # logic that reaches the short edges.

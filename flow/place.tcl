@@ -7,6 +7,10 @@ source flow/setup.tcl
 source flow/scan.tcl
 load_stage floorplan
 
+# scan_en gets its own tree once the clock gates are copied, so no step
+# before may buffer it
+set_dont_touch [get_nets scan_en]
+
 # ------------------------------------------------------------------------------
 # First placement and scan chains
 # ------------------------------------------------------------------------------
@@ -45,7 +49,8 @@ set reports $build/reports
 file mkdir $reports
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 > $reports/place_hold.rpt
-report_wns > $reports/place_wns.rpt
+report_worst_slack -max > $reports/place_wns.rpt
+report_worst_slack -min >> $reports/place_wns.rpt
 report_tns >> $reports/place_wns.rpt
 report_design_area > $reports/place_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt

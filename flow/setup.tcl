@@ -3,7 +3,7 @@
 # Libraries, views, design and constraints for every stage
 # ==============================================================================
 
-foreach settings {common floorplan place cts route finish} {
+foreach settings {common floorplan place cts route eco finish} {
     source flow/settings/$settings.tcl
 }
 

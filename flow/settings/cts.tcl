@@ -13,6 +13,14 @@ set enable_fanout        6
 set enable_buffer        BUFx6f_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------------------
+# Fanout and cell of each level from the scan flops up; the port drives at
+# most the last fanout. An SE pin is about 1 fF.
+set scan_enable_fanouts  {24 12 8}
+set scan_enable_buffers  {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}

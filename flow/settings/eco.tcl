@@ -1,7 +1,15 @@
 # ==============================================================================
 # settings/eco.tcl
-# Threshold voltage swap settings
+# Routed repair and threshold voltage swap settings
 # ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Routed repair
+# ------------------------------------------------------------------------------
+# Margins in ps. Hold repaired on global routes read up to 7 ps better than
+# sign-off did on the routed layout.
+set eco_setup_margin  5
+set eco_hold_margin   5
 
 # ------------------------------------------------------------------------------
 # Gate slack classes, in ps of setup slack at the slow corner

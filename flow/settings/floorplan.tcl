@@ -9,6 +9,11 @@
 set core_utilisation  0.62
 set core_aspect       3.0
 set core_margin       2.16
+
+# Core width and height in um, frozen with the RTL from the outline that the
+# synthesised area gave at 62% (die 486.000 x 166.320 um)
+set frozen_core               {481.680 162.000}
+set frozen_utilisation_limit  0.64
 set placement_grid    0.432
 set band_channel      8.0
 set band_end_room     10.0

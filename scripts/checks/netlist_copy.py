@@ -4,9 +4,11 @@
 # ============================================================================
 """Copy a flat layout netlist without its fill, decap and tap cells, and turn
 the named output ports into internal wires. A port given to --invert gets an
-inverter before it, as a known fault for the checks' own tests.
+inverter before it, as a known fault for the checks' own tests. With
+--merge-clock-gates each clone of a clock gate (NAME_copyN) is folded back
+into its original, whose gated clock then drives the clone's loads.
 
-    netlist_copy.py SOURCE.v COPY.v [--internal PORT]... [--invert PORT]
+    netlist_copy.py SOURCE.v COPY.v [--internal PORT]... [--invert PORT] [--merge-clock-gates]
 """
 import re
 import sys
@@ -28,7 +30,55 @@ def invert_port(text, port):
     return text[:end] + inverter + text[end:]
 
 
-def copy_netlist(source, copy, internal, inverted):
+CLOCK_GATE = re.compile(r"^ (ICG\w+) (\\?\S+) +\((.*?)\);\n", re.M | re.S)
+
+
+# The clock tree clones clock gates by region. A clone is folded back only if
+# its enable and test enable come from its original's sources through buffers
+# and inverters of the same parity, so that the two differ in nothing but the
+# branch of the same tree that clocks them.
+BUFFER = re.compile(r"^ ((?:BUF|HB|INV|CKINV)\w+) \\?\S+ +\(\.A\(([^()]*)\),\s*\.Y\(([^()]*)\)\);", re.M)
+
+
+def buffered_source(net, buffers):
+    """The net behind buffers and inverters, and whether it arrives inverted."""
+    inverted = False
+    while net in buffers:
+        net, inverting = buffers[net]
+        inverted ^= inverting
+    return net, inverted
+
+
+def merge_clock_gates(text):
+    buffers = {output: (source, "INV" in master)
+               for master, source, output in BUFFER.findall(text)}
+    gates = {}
+    for match in CLOCK_GATE.finditer(text):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        gates[match.group(2)] = (pins, match.span())
+    renames = {}
+    removed = []
+    for name, (pins, span) in gates.items():
+        clone = re.match(r"^(.*)_copy\d+$", name)
+        if clone is None:
+            continue
+        original = gates.get(clone.group(1))
+        if original is None:
+            sys.exit("error: clock gate %s has no original" % name)
+        for pin in ("ENA", "SE"):
+            if buffered_source(pins.get(pin), buffers) != buffered_source(original[0].get(pin), buffers):
+                sys.exit("error: clock gate %s differs from its original on %s" % (name, pin))
+        renames[pins["GCLK"]] = original[0]["GCLK"]
+        removed.append(span)
+    for start, end in sorted(removed, reverse=True):
+        text = text[:start] + text[end:]
+    if renames:
+        pattern = re.compile(r"\((%s)\)" % "|".join(re.escape(net) for net in renames))
+        text = pattern.sub(lambda match: "(%s)" % renames[match.group(1)], text)
+    return text, len(removed)
+
+
+def copy_netlist(source, copy, internal, inverted, merge=False):
     text = open(source).read()
 
     # Port list of the module header
@@ -40,6 +90,9 @@ def copy_netlist(source, copy, internal, inverted):
     text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
     if inverted:
         text = invert_port(text, inverted)
+    merged = 0
+    if merge:
+        text, merged = merge_clock_gates(text)
 
     dropped = 0
     declared = set()
@@ -60,13 +113,16 @@ def copy_netlist(source, copy, internal, inverted):
         sys.exit("error: %s has no output %s" % (source, ", ".join(sorted(set(internal) - declared))))
     with open(copy, "w") as output:
         output.writelines(lines)
-    print("wrote %s: %d physical cells dropped, %s made internal%s"
+    print("wrote %s: %d physical cells dropped, %s made internal%s%s"
           % (copy, dropped, ", ".join(sorted(internal)) or "no port",
-             ", %s inverted" % inverted if inverted else ""))
+             ", %s inverted" % inverted if inverted else "",
+             ", %d clock gate clones merged" % merged if merge else ""))
 
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
+    merge = "--merge-clock-gates" in arguments
+    arguments = [word for word in arguments if word != "--merge-clock-gates"]
     options = {"--internal": [], "--invert": []}
     for option, values in options.items():
         while option in arguments:
@@ -78,4 +134,4 @@ if __name__ == "__main__":
     if len(arguments) != 2 or len(options["--invert"]) > 1:
         sys.exit(__doc__)
     copy_netlist(arguments[0], arguments[1], options["--internal"],
-                 options["--invert"][0] if options["--invert"] else None)
+                 options["--invert"][0] if options["--invert"] else None, merge)
