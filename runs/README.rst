@@ -21,6 +21,9 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 3    42e4a93   route       +18.7      0           +5.30     0         0      51,905       r03_gate_regions
 3    42e4a93   eco (Vt)    +10.1      0           +6.18     --        0      --           r03_gate_regions
 4    42e4a93   sign-off    >= 0       0           -11.5     --        --     --           r04_signoff_partial
+5    96eb84c   placement   +40.6      0           +0.30     --        --     --           r05_routed_eco
+5    96eb84c   eco (Vt)    +6.77      0           +6.10     --        0      --           r05_routed_eco
+6    96eb84c   sign-off    +6.46      0           +6.22     --        --     --           r05_routed_eco
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
