@@ -40,7 +40,7 @@ eco_shift_inputs := $(FLOW)/route.hash $(SETUP) flow/settings/eco.tcl flow/eco_s
 eco_inputs       := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/eco.tcl flow/eco.tcl scripts/vt_share.tcl
 finish_inputs    := $(FLOW)/eco.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
-.PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan test-checks picture clean FORCE
+.PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan check-route test-checks picture clean FORCE
 .PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci
 .SECONDARY:
 
@@ -95,6 +95,27 @@ early: $(FLOW)/place.done liberty
 
 check-floorplan: $(FLOW)/place.done
 	FLOW_DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/checks/floorplan_rules.tcl
+
+# The routed layout rules run once for each mode, side by side, with a log
+# each in $(ROUTE_CHECK)
+ROUTE_CHECK := $(BUILD)/route_check
+ROUTE_MODES := func shift
+
+# $(call route_rules,DEF,DRC,SDC,LOG)
+route_rules = FLOW_DEF=$(1) FLOW_DRC=$(2) FLOW_SDC=$(3) openroad -no_init -no_splash -threads 4 -exit \
+	scripts/checks/route_rules.tcl > $(4) 2>&1
+
+check-route: $(FLOW)/finish.done
+	@mkdir -p $(ROUTE_CHECK)
+	@runs=""; for mode in $(ROUTE_MODES); do \
+		$(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,constraints/portrush_$$mode.sdc,$(ROUTE_CHECK)/$$mode.log) & \
+		runs="$$runs $$!"; \
+	done; \
+	status=0; for run in $$runs; do wait $$run || status=1; done; \
+	for mode in $(ROUTE_MODES); do \
+		grep -E '^(PASS|FAIL|LISTED) ' $(ROUTE_CHECK)/$$mode.log || tail -5 $(ROUTE_CHECK)/$$mode.log; \
+	done; \
+	exit $$status
 
 signoff: $(FLOW)/finish.done liberty
 	signoff run signoff/portrush.toml
@@ -226,7 +247,10 @@ clock-skew: $(FLOW)/finish.done
 # Each check must fail on an input that breaks it: the floorplan rules on a
 # bad layout, the bump generator on a floorplan without M9 vias, the shift on
 # a netlist with one chain inverted, the four-state run on RTL whose hresp has
-# no reset, and the clock figures on a layout without a routed tree.
+# no reset, the clock figures on a layout without a routed tree, and the
+# routed layout rules on the final layout with one net unrouted, one pin cut
+# off, one macro turned and VSS unconnected, one DRC marker, a misspelt port
+# and a clock too fast to meet.
 CHECK_FAULTS := $(BUILD)/check_faults
 
 test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
@@ -249,6 +273,20 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 	! FLOW_DEF=$(FLOW)/place.def FLOW_SDC=$(SDC_FUNC) openroad -no_init -no_splash -threads 4 -exit \
 		scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_skew.log 2>&1
 	grep -q '^FAIL: .* unrouted' $(CHECK_FAULTS)/clock_skew.log
+	@mkdir -p $(CHECK_FAULTS)/route
+	awk '/^NETS / { nets = 1 } \
+		nets && stage == 0 && /^ *\+ ROUTED/ { stage = 1 } \
+		stage == 1 { if (/;$$/) { print "      ;"; stage = 2 } next } \
+		stage == 2 && /^ *NEW M1 .* VIA12 ;$$/ { print "      ;"; stage = 3; next } \
+		!turned && /fakeram_256x[0-9]+ \+ FIXED \(.*\) N ;$$/ { sub(/ N ;$$/, " S ;"); turned = 1 } \
+		/^ *- VSS \( \* VSS \)/ { sub(/\( \* VSS \)/, "( * VSS_OPEN )") } \
+		{ print }' $(FLOW)/final.def > $(CHECK_FAULTS)/route/final.def
+	echo "violation type: Short" > $(CHECK_FAULTS)/route/route_drc.rpt
+	sed -e 's/ ahb_hsel / ahb_hsell /' -e 's/-period 714 /-period 200 /' $(SDC_FUNC) > $(CHECK_FAULTS)/route/portrush_func.sdc
+	! $(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/func.log)
+	for rule in router_drc unrouted_nets unreached_pins supply_pins macros sdc_objects setup_slack; do \
+		grep -q "^FAIL  $$rule (func)" $(CHECK_FAULTS)/route/func.log || { echo "test-checks: $$rule passed its bad input"; exit 1; }; \
+	done
 	@echo "test-checks: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------
