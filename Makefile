@@ -93,8 +93,12 @@ PLACED_DEF := $(FLOW)/place.def
 early: $(FLOW)/place.done liberty
 	signoff run signoff/portrush.toml --early $(PLACED_DEF)
 
-check-floorplan: $(FLOW)/place.done
-	FLOW_DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/checks/floorplan_rules.tcl
+# The floorplan and scan rules read the clock tree stage's DEF, the first one
+# that holds the scan enable tree
+TREE_DEF := $(FLOW)/cts.def
+
+check-floorplan: $(FLOW)/cts.done
+	FLOW_DEF=$(TREE_DEF) openroad -no_init -no_splash -exit scripts/checks/floorplan_rules.tcl
 
 # The routed layout rules run once for each mode, side by side, with a log
 # each in $(ROUTE_CHECK)

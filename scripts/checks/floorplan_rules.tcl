@@ -1,6 +1,6 @@
 # ==============================================================================
 # floorplan_rules.tcl
-# Floorplan, pin, scan and layer rules on a placed DEF
+# Floorplan, pin, scan and layer rules on a placed DEF with its clock trees
 # ==============================================================================
 # openroad -no_init -exit scripts/checks/floorplan_rules.tcl, with FLOW_DEF
 # naming the DEF. Exits 1 when a rule fails or cannot be judged.
