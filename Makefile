@@ -121,9 +121,17 @@ check-route: $(FLOW)/finish.done
 	done; \
 	exit $$status
 
+# The sign-off command first, then the project's own scripts on the same
+# layout. Every step runs, and the target fails when any of them failed.
+SIGNOFF_SCRIPTS := check-floorplan check-route check-bumps scan-sim x-check clock-skew
+
 signoff: $(FLOW)/finish.done liberty
-	signoff run signoff/portrush.toml
-	$(MAKE) check-floorplan
+	@status=0; \
+	signoff run signoff/portrush.toml || status=1; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+		$(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pictures
