@@ -31,7 +31,9 @@ set_output_delay {*}$core -min 0   $lane_outputs
 
 # rst_n is asserted asynchronously and reaches only the first stage of the
 # reset synchroniser while test_mode is low. It is bounded to one clk period
-# and has no hold check.
+# and has no hold check. The bound needs an arrival at the port, which a zero
+# input delay gives.
+set_input_delay  {*}$core 0 [get_ports rst_n]
 set_max_delay 714 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
