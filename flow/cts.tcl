@@ -102,16 +102,51 @@ foreach gate [$block getInsts] {
 # Repair must not rebuild an enable for some of its gates alone, so that the
 # copies of a gate and their enables stay equal by structure, which the
 # equivalence check relies on. The enable nets are therefore kept as built.
+# An enable whose top loads still lie across the lane takes a strong root
+# buffer beside its driver, since the logic cell that makes it was sized for
+# one gate and cannot be resized once the net is kept.
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+}
+
 set enable_buffers 0
+set enable_roots 0
 dict for {name pins} $enables {
     set buffers [buffer_tree $pins [list $enable_fanout] [list $enable_buffer] enable_fanout]
-    [$block findNet $name] setDoNotTouch 1
+    set net [$block findNet $name]
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver ne "" && [net_span $net] > $enable_root_span} {
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            lappend loads [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+        }
+        lassign [$driver getAvgXY] found x y
+        set root [insert_buffer -buffer_cell $enable_root_buffer -load_pins $loads \
+                      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                      -buffer_name enable_root -net_name enable_root]
+        lappend buffers [$block findInst [get_full_name $root]]
+        incr enable_roots
+    }
+    $net setDoNotTouch 1
     foreach buffer $buffers {
         [[$buffer findITerm Y] getNet] setDoNotTouch 1
     }
     incr enable_buffers [llength $buffers]
 }
-puts "Clock gates: $enable_buffers enable buffers"
+puts "Clock gates: $enable_buffers enable buffers, $enable_roots of them roots"
 
 # ------------------------------------------------------------------------------
 # Scan enable tree

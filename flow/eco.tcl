@@ -110,10 +110,12 @@ puts [format "Vt swaps: %d to RVT, %d to LVT, of %d cells in SLVT or LVT off the
 # Take back swaps on failing paths
 # ------------------------------------------------------------------------------
 # Several swapped cells can share one path, so each round restores the
-# swapped cells on every path under the floor, and those that load its nets,
-# whose input capacitance changed with their threshold voltage, and times
-# again. Setup keeps
-# vt_setup_reserve ps, because sign-off extracts coupling that this does not.
+# swapped cells on every path under the floor and every cell sharing a net
+# with one of the path's cells, and times again. A load's input capacitance
+# changes with its threshold voltage, and a side input's slower slew reaches
+# the path too, since the timer takes the worst slew of a cell's inputs.
+# Setup keeps vt_setup_reserve ps, because sign-off extracts coupling that
+# this does not.
 set setup_floor [expr {min($setup_before, $vt_setup_reserve)}]
 set hold_floor  [expr {min($hold_before, 0.0)}]
 for {set round 1} {$round <= $vt_repair_rounds} {incr round} {
@@ -129,11 +131,13 @@ for {set round 1} {$round <= $vt_repair_rounds} {incr round} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
-                set names [list [get_full_name [get_property $pin instance]]]
-                set net [[$block findInst [lindex $names 0]] findITerm [get_property $pin lib_pin_name]]
-                if {$net ne "NULL" && [set net [$net getNet]] ne "NULL"} {
-                    foreach load [$net getITerms] {
-                        lappend names [[$load getInst] getName]
+                set inst [$block findInst [get_full_name [get_property $pin instance]]]
+                set names [list [$inst getName]]
+                foreach term [$inst getITerms] {
+                    set net [$term getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                    foreach neighbour [$net getITerms] {
+                        lappend names [[$neighbour getInst] getName]
                     }
                 }
                 foreach name $names {

@@ -8,9 +8,12 @@
 # ------------------------------------------------------------------------------
 # Gated registers are cut into regions of about gate_region_size registers,
 # and each clock gate gets one copy in every region where it has registers.
+# An enable net spanning more than enable_root_span um gets a root buffer.
 set gate_region_size     200
 set enable_fanout        6
 set enable_buffer        BUFx6f_ASAP7_75t_L
+set enable_root_buffer   BUFx12f_ASAP7_75t_L
+set enable_root_span     50
 
 # ------------------------------------------------------------------------------
 # Scan enable tree
