@@ -253,8 +253,7 @@ detailed_placement
 # Constraints behind the tree and repair
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+read_constraints placement
 
 # ------------------------------------------------------------------------------
 # SRAM clock lead

@@ -6,7 +6,7 @@
 source flow/setup.tcl
 source scripts/vt_share.tcl
 set ::clock_tree_built 1
-load_stage eco_shift
+load_stage eco_shift extracted
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -17,8 +17,6 @@ file mkdir $reports
 # Hold at the global route left up to 5 ps less at sign-off, and slews behind
 # some hold buffers passed the limit, so both are repaired on the extracted
 # layout with a margin before the swap.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max > $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
 hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin

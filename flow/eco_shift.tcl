@@ -10,12 +10,10 @@ set ::clock_tree_built 1
 # the reset bypass carry no hold check. Shift mode is repaired here, ahead of
 # the functional ECO, so that the functional repair comes last.
 set ::env(FLOW_SDC) constraints/portrush_shift.sdc
-load_stage route
-set_routing_layers -signal $signal_layers -clock $clock_layers
+load_stage route extracted
 set reports $build/reports
 file mkdir $reports
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -min > $reports/eco_shift_before.rpt
 hook_routed_repair $platform/rcx_patterns.rules 0 $eco_hold_margin
 

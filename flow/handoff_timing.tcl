@@ -30,12 +30,14 @@ foreach macro $macro_masters {
 # ------------------------------------------------------------------------------
 # Design, constraints and parasitics
 # ------------------------------------------------------------------------------
-# FLOW_SDC holds the functional constraints without the inputs' driving cell
+# FLOW_SDC holds the functional constraints without the inputs' driving cell.
+# The parasitics come before the constraints, which pick the port budgets'
+# reference register from the clock arrivals at reading.
 set ::clock_tree_built 1
 read_db $build/final.odb
+read_spef $handoff/portrush_$corner.spef
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-read_spef $handoff/portrush_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Timing model

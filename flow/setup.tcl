@@ -63,26 +63,40 @@ proc load_netlist {netlist} {
     read_constraints
 }
 
-proc load_stage {stage} {
+proc load_stage {stage {parasitics none}} {
     global build
     read_db $build/$stage.odb
-    read_constraints
+    read_constraints $parasitics
 }
 
-# Behind the clock tree the port budgets count from the mean arrival at the
-# registers, which the constraints find once clock_tree_built is set.
-proc read_constraints {} {
+# Behind the clock tree the port budgets count from the register nearest the
+# mean clock arrival, which the constraints pick once clock_tree_built is set.
+# They pick it from the arrivals at the time of reading, so the parasitics
+# come first: read on bare wires, the routed layout's budgets counted from a
+# register 20 ps ahead of the mean, and an input path that met by 11 ps in
+# the flow missed by 2 ps at sign-off.
+proc read_constraints {{parasitics none}} {
     global platform
-    read_sdc $::env(FLOW_SDC)
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set_propagated_clock [all_clocks]
-    }
     source $platform/setRC.tcl
     # M8 and M9 carry only the grid. The platform gives them no resistance,
     # which stops the grid analysis, so the extraction rules' values are set.
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_wire_rc -clock -layer $::clock_wire_layer
+    switch -- $parasitics {
+        none           {}
+        placement      { estimate_parasitics -placement }
+        global_routing { estimate_parasitics -global_routing }
+        extracted {
+            set_routing_layers -signal $::signal_layers -clock $::clock_layers
+            extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+        }
+        default        { error "unknown parasitics $parasitics" }
+    }
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
 }
 
 proc save_stage {stage} {
