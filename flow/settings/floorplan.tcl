@@ -34,9 +34,14 @@ set short_edge_pitch  0.960
 # Power grid
 # ------------------------------------------------------------------------------
 # Straps as {layer width pitch offset}; each pitch holds one VDD and one VSS
+# M5 at 2.7 um gives every row in the 8 um channels between macros two
+# connections a net; at 5.4 um many channel rows had one or none and fed a
+# clock buffer through microns of M2 rail. The band's M6 and M7 match the
+# strips', because at half that density each 256x64 macro drew its current
+# sideways through M6.
 set rail_width        0.018
-set logic_straps      {{M5 0.12 5.4 0.3} {M6 0.288 5.4 0.513} {M7 0.544 10.8 1.0}}
-set band_straps       {{M5 0.12 10.8 0.3} {M6 0.288 10.8 0.513} {M7 0.544 21.6 1.0}}
-set mesh_straps       {{M8 1.6 5.2 0.5} {M9 1.6 5.2 0.5}}
+set logic_straps      {{M5 0.12 2.7 0.3} {M6 0.288 5.4 0.513} {M7 0.544 10.8 1.0}}
+set band_straps       {{M5 0.12 10.8 0.3} {M6 0.288 5.4 0.513} {M7 0.544 10.8 1.0}}
+set mesh_straps       {{M8 2.0 5.2 0.3} {M9 2.0 5.2 0.3}}
 set band_grid_halo    0.0
 set via_cut_pitch     {M6 0.078 M8 0.114}
