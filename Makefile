@@ -105,9 +105,10 @@ check-floorplan: $(FLOW)/cts.done
 ROUTE_CHECK := $(BUILD)/route_check
 ROUTE_MODES := func shift
 
-# $(call route_rules,DEF,DRC,SDC,LOG)
-route_rules = FLOW_DEF=$(1) FLOW_DRC=$(2) FLOW_SDC=$(3) openroad -no_init -no_splash -threads 4 -exit \
-	scripts/checks/route_rules.tcl > $(4) 2>&1
+# $(call route_rules,DEF,DRC,SDC,LOG), with the parasitics and library
+# copies in a folder named after the log
+route_rules = FLOW_DEF=$(1) FLOW_DRC=$(2) FLOW_SDC=$(3) FLOW_WORK=$(basename $(4)) \
+	openroad -no_init -no_splash -threads 4 -exit scripts/checks/route_rules.tcl > $(4) 2>&1
 
 check-route: $(FLOW)/finish.done
 	@mkdir -p $(ROUTE_CHECK)
@@ -260,9 +261,10 @@ clock-skew: $(FLOW)/finish.done
 # bad layout, the bump generator on a floorplan without M9 vias, the shift on
 # a netlist with one chain inverted, the four-state run on RTL whose hresp has
 # no reset, the clock figures on a layout without a routed tree, and the
-# routed layout rules on the final layout with one net unrouted, one pin cut
-# off, one macro turned and VSS unconnected, one DRC marker, a misspelt port
-# and a clock too fast to meet.
+# routed layout rules twice side by side: on the final layout with one net
+# unrouted, one pin cut off, one macro turned and VSS unconnected and one DRC
+# marker, and on the final layout as built with a misspelt port, rst_n
+# without an input delay and a clock too fast to meet.
 CHECK_FAULTS := $(BUILD)/check_faults
 
 test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
@@ -294,11 +296,22 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 		/^ *- VSS \( \* VSS \)/ { sub(/\( \* VSS \)/, "( * VSS_OPEN )") } \
 		{ print }' $(FLOW)/final.def > $(CHECK_FAULTS)/route/final.def
 	echo "violation type: Short" > $(CHECK_FAULTS)/route/route_drc.rpt
-	sed -e 's/ ahb_hsel / ahb_hsell /' -e 's/-period 714 /-period 200 /' $(SDC_FUNC) > $(CHECK_FAULTS)/route/portrush_func.sdc
-	! $(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/func.log)
-	for rule in router_drc unrouted_nets unreached_pins supply_pins macros sdc_objects setup_slack; do \
-		grep -q "^FAIL  $$rule (func)" $(CHECK_FAULTS)/route/func.log || { echo "test-checks: $$rule passed its bad input"; exit 1; }; \
+	sed -e 's/ ahb_hsel / ahb_hsell /' -e 's/-period 714 /-period 200 /' -e '/^set_input_delay .*rst_n/d' \
+		$(SDC_FUNC) > $(CHECK_FAULTS)/route/portrush_func.sdc
+	$(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log) & \
+		layout=$$!; \
+		$(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/constraints.log) & \
+		constraints=$$!; \
+		layout_status=0; wait $$layout || layout_status=$$?; \
+		constraints_status=0; wait $$constraints || constraints_status=$$?; \
+		test $$layout_status -ne 0 && test $$constraints_status -ne 0
+	for rule in router_drc unrouted_nets unreached_pins supply_pins macros parasitics; do \
+		grep -q "^FAIL  $$rule (func)" $(CHECK_FAULTS)/route/layout.log || { echo "test-checks: $$rule passed its bad input"; exit 1; }; \
 	done
+	for rule in sdc_objects unconstrained_endpoints setup_slack; do \
+		grep -q "^FAIL  $$rule (func)" $(CHECK_FAULTS)/route/constraints.log || { echo "test-checks: $$rule passed its bad input"; exit 1; }; \
+	done
+	grep -q '^FAIL  setup_slack (func): worst -' $(CHECK_FAULTS)/route/constraints.log
 	@echo "test-checks: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------

@@ -3,8 +3,9 @@
 # Routing, supply, macro and constraint rules on a routed DEF
 # ==============================================================================
 # openroad -no_init -exit scripts/checks/route_rules.tcl, with FLOW_DEF naming
-# the routed DEF, FLOW_DRC the router's DRC report and FLOW_SDC the constraints
-# of one mode. Exits 1 when a rule fails or cannot be judged.
+# the routed DEF, FLOW_DRC the router's DRC report, FLOW_SDC the constraints
+# of one mode and FLOW_WORK a folder for the parasitics and library copies.
+# Exits 1 when a rule fails or cannot be judged.
 
 source flow/settings/common.tcl
 
@@ -31,6 +32,38 @@ proc first {items} {
 # ------------------------------------------------------------------------------
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
+set work     $::env(FLOW_WORK)
+file mkdir $work
+
+# With SE held at 1 the condition on one of a clock gate's falling CLK to
+# GCLK arcs is always true, and the timer then drops the gate's unconditional
+# arc, the only one that passes the rising edge. The sequential libraries are
+# therefore read from copies without the conditions on those arcs, which
+# changes nothing unless a condition is held true.
+proc copy_without_gate_conditions {source target} {
+    set input  [open $source]
+    set output [open $target w]
+    set cell   ""
+    set pin    ""
+    set timing 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
+            switch -- $group {
+                cell    { set cell $name; set pin ""; set timing 0 }
+                pin     { set pin $name; set timing 0 }
+                timing  { set timing 1 }
+                cell_rise - cell_fall - rise_transition - fall_transition {}
+                default { set timing 0 }
+            }
+        } elseif {$timing && $pin eq "GCLK" && [string match ICG* $cell] && [regexp {^\s*when\s*:} $line]} {
+            continue
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}
+
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
     foreach vt {L R SL} {
@@ -38,7 +71,9 @@ foreach {corner process} {slow SS fast FF} {
             read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_211120.lib.gz
         }
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+        set sequential asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
+        copy_without_gate_conditions $lib_dir/$sequential $work/$sequential
+        read_liberty -corner $corner $work/$sequential
     }
     foreach macro $macro_masters {
         read_liberty -corner $corner $lib_dir/$macro.lib
@@ -260,12 +295,56 @@ rule macros [expr {[llength $macros] == 26 && ![llength $illegal]}] \
         : "[llength $macros] of 26 macros placed in the core in N or FN, none overlapping"}]
 
 # ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Extraction takes the via resistances from the database, so the kit's values
+# are set first. The rules hold a single model, so both corners read the same
+# extraction. A driver with a load and no parasitics would be timed as if
+# unwired.
+source $platform/setRC.tcl
+set spef $work/[file rootname [file tail $sdc_file]].spef
+set extract_failed [catch {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+} extract_error]
+file delete $spef
+
+proc has_load {name} {
+    global block
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        set term [$block findITerm $name]
+    }
+    if {$term eq "NULL"} {
+        return 1
+    }
+    set net [$term getNet]
+    expr {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1}
+}
+
+set bare {}
+if {!$extract_failed} {
+    tee -quiet -variable annotation_log {report_parasitic_annotation -report_unannotated}
+    foreach line [split $annotation_log \n] {
+        if {[regexp {^\s+(\S+)\s*$} $line -> name] && [has_load $name]} {
+            lappend bare $name
+        }
+    }
+}
+set extracted [expr {!$extract_failed && ![llength $bare]}]
+rule parasitics $extracted \
+    [expr {$extract_failed ? "extraction failed: $extract_error" \
+        : [llength $bare] ? "[llength $bare] drivers with loads have no parasitics: [first $bare]" \
+        : "extracted from the routed wires, every driver with a load annotated"}]
+
+# ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
 # The reading is captured so that an object the constraints name and the
 # design lacks is caught. Every warning counts, since a clean read gives none.
 # With clock_tree_built set, the port budgets count from the tree's mean
-# arrival, as in the flow after the clock tree.
+# arrival on the extracted wires, as in the flow after the clock tree.
 set ::clock_tree_built 1
 set sdc_log ""
 set sdc_read [expr {![catch {tee -quiet -variable sdc_log [list read_sdc $sdc_file]} sdc_error]}]
@@ -284,11 +363,6 @@ if {!$sdc_read} {
 }
 
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Unconstrained endpoints
@@ -316,36 +390,102 @@ proc held {pin} {
     expr {$checks > 0 && $live == 0}
 }
 
+# A startpoint is live when it is an input port not held constant, or a
+# register whose launching edge carries a clock
+proc live {pin} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+        return 0
+    }
+    if {[$pin is_top_level_port]} {
+        return 1
+    }
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] ne "Reg Clk to Q"} continue
+            foreach arc [$edge timing_arcs] {
+                if {[sta::vertex_worst_arrival_path_rf $vertex [$arc from_edge_name] max] ne "NULL"} {
+                    $edges finish
+                    return 1
+                }
+            }
+        }
+        $edges finish
+    }
+    return 0
+}
+
+proc all_live {pins} {
+    foreach pin $pins {
+        if {![live $pin]} {
+            return 0
+        }
+    }
+    expr {[llength $pins] > 0}
+}
+
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints}
 set reported 0
-set unconstrained {}
+set untimed {}
 set constant 0
-set kinds {}
 foreach line [split $setup_log \n] {
-    if {[regexp {There are (\d+) unconstrained endpoints} $line -> count]} {
+    if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $line -> count]} {
         set reported $count
     } elseif {[regexp {^\s+(\S+)\s*$} $line -> name]} {
         set pin [sta::find_pin $name]
-        if {$pin ne "NULL" && $pin ne "" && [held $pin]} {
+        if {$pin eq "NULL" || $pin eq ""} {
+            set pin ""
+        } elseif {[held $pin]} {
             incr constant
             continue
         }
-        lappend unconstrained $name
-        set kind [expr {[string match */* $name] ? [regsub {^.*/} $name {}] : "port"}]
-        dict incr kinds [regsub -all {\[\d+\]} $kind {}]
+        lappend untimed $name $pin
     }
 }
-set listed [expr {[llength $unconstrained] + $constant}]
+
+# An endpoint to which the timer finds no path, not even an unconstrained
+# one, while every startpoint before it is live, has each path cut by the
+# mode's exceptions (false paths from the scan inputs in functional mode).
+# The fan-in is traced for the first 500 such endpoints only; any beyond
+# count as unconstrained.
+set traced {}
+set pins [lsearch -all -inline -not -exact [lmap {name pin} $untimed {set pin}] ""]
+if {[llength $pins]} {
+    foreach end [find_timing_paths -to $pins -unconstrained -path_delay min_max \
+                     -group_path_count [expr {2 * [llength $pins]}] -endpoint_path_count 1] {
+        dict set traced [[$end vertex] pin] 1
+    }
+}
+set cut 0
+set untraced 0
+set unconstrained {}
+set kinds {}
+foreach {name pin} $untimed {
+    if {$pin ne "" && ![dict exists $traced $pin]} {
+        if {$untraced < 500} {
+            incr untraced
+            if {[all_live [get_fanin -to $pin -startpoints_only -trace_arcs enabled -flat]]} {
+                incr cut
+                continue
+            }
+        }
+    }
+    lappend unconstrained $name
+    set kind [expr {[string match */* $name] ? [regsub {^.*/} $name {}] : "port"}]
+    dict incr kinds [regsub -all {\[\d+\]} $kind {}]
+}
+set listed [expr {[llength $untimed] / 2 + $constant}]
 set by_kind [lmap {kind count} [lsort -stride 2 -index 1 -integer -decreasing $kinds] {list $kind $count}]
+set excused "$constant held by case analysis and $cut whose every path the mode's exceptions cut"
 rule unconstrained_endpoints [expr {$listed == $reported && ![llength $unconstrained]}] \
-    [expr {[llength $unconstrained] ? "[llength $unconstrained] unconstrained endpoints ([join [lrange $by_kind 0 5] {, }]): [first $unconstrained]" \
+    [expr {[llength $unconstrained] ? "[llength $unconstrained] unconstrained endpoints ([join [lrange $by_kind 0 5] {, }]): [first $unconstrained]; besides $excused" \
         : $listed != $reported ? "the timer counts $reported unconstrained endpoints and lists $listed" \
-        : "none beyond $constant held by case analysis"}]
+        : "none beyond $excused"}]
 
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
-# Parasitics are estimated from placement here, so the figures are estimates.
 # A miss passes as LISTED when a row of signoff/pending covers its item
 # (CHECK/MODE/CORNER under the slack check).
 set pending {}
@@ -360,11 +500,15 @@ if {[file readable signoff/pending]} {
 foreach corner [sta::scenes] {
     set scene [sta::find_scene $corner]
     foreach {check min_max} {setup max hold min} {
-        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
         set name ${check}_slack
+        if {!$extracted} {
+            rule $name 0 "not judged at $corner, the parasitics are incomplete"
+            continue
+        }
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
         set item portrush:slack:$check/$mode/$corner
         set figure [expr {$worst > 1e6 ? "no path" : [format "%.1f ps" $worst]}]
-        set detail "worst $figure at $corner, estimated from placement parasitics"
+        set detail "worst $figure at $corner on extracted parasitics"
         if {$worst >= 0} {
             rule $name 1 $detail
             continue
