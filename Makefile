@@ -352,7 +352,7 @@ $(HANDOFF)/portrush_%.lib: $(HANDOFF_SDC)/portrush_func.sdc flow/handoff_timing.
 # Continuous integration
 # ------------------------------------------------------------------------------
 # Runs the steps in order and stops at the first failure
-CI_STEPS := ci-bench finish ci-early check-bumps check-floorplan test-checks test-liberty equivalence scan-sim x-check
+CI_STEPS := ci-bench finish ci-early check-bumps check-floorplan check-route test-checks test-liberty equivalence scan-sim x-check
 
 ci-bench: liberty
 	signoff run signoff/portrush.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench
