@@ -28,10 +28,12 @@ sdc  = ["constraints/portrush_shift.sdc"]
 # internal and leakage power; the macros count at the specification's figure.
 [[macro]]
 name  = "fakeram_256x64"
+lib   = "build/lib/fakeram_256x64.lib"
 model = ["tb/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
+lib   = "build/lib/fakeram_256x128.lib"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 # ----------------------------------------------------------------------------
