@@ -42,6 +42,6 @@ set short_edge_pitch  0.960
 set rail_width        0.018
 set logic_straps      {{M5 0.12 2.7 0.3} {M6 0.288 5.4 0.513} {M7 0.544 10.8 1.0}}
 set band_straps       {{M5 0.12 10.8 0.3} {M6 0.288 5.4 0.513} {M7 0.544 10.8 1.0}}
-set mesh_straps       {{M8 2.0 5.2 0.3} {M9 2.0 5.2 0.3}}
+set mesh_straps       {{M8 2.0 6.0 0.5} {M9 2.0 6.0 0.5}}
 set band_grid_halo    0.0
 set via_cut_pitch     {M6 0.078 M8 0.114}
