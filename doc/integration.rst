@@ -48,7 +48,9 @@ and the chip's bumps land on M9 straps (section 4).
 between them is bounded inside the block. The port budgets assume the window
 inputs arrive 285 ps and the deparser outputs are needed 320 ps after the
 mean arrival of ``clk`` at the block's registers; the AHB ports have 1.0 ns
-each way against ``hclk``.
+each way against ``hclk``. Every register on a port path is clocked within
+5% of the period of that mean (35.7 ps for ``clk``), so the chip can take the
+mean as the block's insertion delay.
 
 ``rst_n`` may change at any time and is synchronised inside the block.
 ``ahb_hresetn`` must be released synchronously to ``hclk``, as the AHB-Lite

@@ -551,6 +551,28 @@ feeds only its own net's M9 straps inside a 20 um square centred on it. M8 and
 M9 carry only power. The M5 to M7 straps are sized to each region's own
 current, denser over the flop-heavy strips and sparser over the macro band.
 
+The straps as built are listed below. Each pitch holds one VDD and one VSS
+strap.
+
+======  ======================  ==========  ==========
+Layer   Region                  Width (um)  Pitch (um)
+======  ======================  ==========  ==========
+M1, M2  every row (rails)       0.018       row
+M5      north and south strips  0.12        2.7
+M5      macro band              0.12        10.8
+M6      whole core              0.288       5.4
+M7      whole core              0.544       10.8
+M8, M9  whole core              2.0         6.0
+======  ======================  ==========  ==========
+
+The M5 pitch in the strips is set by the 8 um channels between macros, in
+which every row needs two connections of each net to keep a clock buffer's
+current off the thin rails. Over the band M5 stays sparse for the window and
+key wires, while M6 and M7 keep the strips' pitch, since each 256x64 macro
+otherwise draws its current sideways through M6. The mesh straps are the
+widest that M8 and M9 allow, at the pitch that keeps their 1.0 um wide-metal
+spacing.
+
 7.4 Test
 --------
 
