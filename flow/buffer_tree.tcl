@@ -4,23 +4,28 @@
 # ==============================================================================
 
 # Items are {object x y}. The set is halved across its longer side until each
-# part holds at most limit items.
-proc split_by_place {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
+# part holds at most limit items and, when span is given, spans at most span
+# database units in width plus height.
+proc split_by_place {items limit {span 0}} {
+    if {[llength $items] <= 1} { return [list $items] }
     set by_x [lsort -real -index 1 $items]
     set by_y [lsort -real -index 2 $items]
     set width  [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
     set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    if {[llength $items] <= $limit && ($span <= 0 || $width + $height <= $span)} {
+        return [list $items]
+    }
     set sorted [expr {$width >= $height ? $by_x : $by_y}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                   [split_by_place [lrange $sorted $half end] $limit]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                   [split_by_place [lrange $sorted $half end] $limit $span]]
 }
 
 # Pins are {iterm x y} on one net. Each group of the nearest fanouts pins gets
 # a buffer at its centre, level by level, until the driver sees at most the
-# last fanout in the list. Returns the buffers.
-proc buffer_tree {pins fanouts cells name} {
+# last fanout in the list. Groups of the first level span at most leaf_span
+# um, width plus height. Returns the buffers.
+proc buffer_tree {pins fanouts cells name {leaf_span 0}} {
     set block [ord::get_db_block]
     set buffers {}
     set level 0
@@ -28,7 +33,8 @@ proc buffer_tree {pins fanouts cells name} {
         set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
         set cell   [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         set inputs {}
-        foreach group [split_by_place $pins $fanout] {
+        set span [expr {$level == 0 ? round($leaf_span * [[ord::get_db_block] getDbUnitsPerMicron]) : 0}]
+        foreach group [split_by_place $pins $fanout $span] {
             set sum_x 0.0
             set sum_y 0.0
             set loads {}

@@ -164,7 +164,8 @@ foreach inst [$block getInsts] {
 if {[llength $scan_sinks] < $scan_flops} {
     error "scan_en reaches [llength $scan_sinks] pins directly, fewer than the $scan_flops scan flops"
 }
-set scan_buffers [buffer_tree $scan_sinks $scan_enable_fanouts $scan_enable_buffers scan_enable]
+set scan_buffers [buffer_tree $scan_sinks $scan_enable_fanouts $scan_enable_buffers scan_enable \
+                      $scan_enable_leaf_span]
 puts "Scan enable: [llength $scan_buffers] buffers over [llength $scan_sinks] pins"
 
 detailed_placement

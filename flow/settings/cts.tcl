@@ -23,6 +23,10 @@ set enable_root_span     50
 set scan_enable_fanouts  {24 12 8}
 set scan_enable_buffers  {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
+# Where SE pins are sparse, in the macro band's channels, 24 of them spread
+# over 200 um and broke the slew limit; leaf groups span at most this (um)
+set scan_enable_leaf_span 60
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
