@@ -10,8 +10,10 @@ set hook_place_options {-virtual_cts}
 set hook_cts_options [list -max_skew $cts_max_skew]
 
 # Routed repair: laypnr repairs on extracted wires, routes the changes again
-# and takes back a round that made timing worse, in one command
-proc hook_routed_repair {rules setup_margin hold_margin} {
+# and takes back a round that made timing worse, in one command. The slew and
+# capacitance margins go to its design rule repair, in percent.
+proc hook_routed_repair {rules setup_margin hold_margin {slew_margin 0} {cap_margin 0}} {
     repair_routed_timing -extract_args [list -ext_model_file $rules] \
-        -setup_margin $setup_margin -hold_margin $hold_margin
+        -setup_margin $setup_margin -hold_margin $hold_margin \
+        -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
