@@ -19,7 +19,8 @@ file mkdir $reports
 # layout with a margin before the swap.
 report_worst_slack -max > $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
-hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin
+hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
+    $eco_slew_margin $eco_cap_margin
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

@@ -15,7 +15,7 @@ set reports $build/reports
 file mkdir $reports
 
 report_worst_slack -min > $reports/eco_shift_before.rpt
-hook_routed_repair $platform/rcx_patterns.rules 0 $eco_hold_margin
+hook_routed_repair $platform/rcx_patterns.rules 0 $eco_hold_margin $eco_slew_margin $eco_cap_margin
 
 report_checks -corner fast -path_delay min -group_path_count 20 > $reports/eco_shift_hold.rpt
 report_checks -corner slow -path_delay min -group_path_count 20 >> $reports/eco_shift_hold.rpt

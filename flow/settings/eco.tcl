@@ -11,6 +11,11 @@
 set eco_setup_margin  5
 set eco_hold_margin   5
 
+# Slew and capacitance margins in percent. The reset bypass net read 4.5 ps
+# over the 320 ps slew limit at sign-off after a repair without margin.
+set eco_slew_margin   10
+set eco_cap_margin    10
+
 # ------------------------------------------------------------------------------
 # Gate slack classes, in ps of setup slack at the slow corner
 # ------------------------------------------------------------------------------
