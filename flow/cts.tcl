@@ -294,69 +294,6 @@ foreach name [dict keys $sram_clocks] {
     }
     puts [format "Clock: %s at %.1f ps, %d levels up" $name [arrival_at $name/clk] $level]
 }
-
-# ------------------------------------------------------------------------------
-# Port register balance
-# ------------------------------------------------------------------------------
-# Registers on port paths must be clocked within 5% of the period of their
-# clock's mean arrival. Some gated branches end later than that, so a port
-# register more than port_skew_target ps late moves onto the input net of the
-# buffer that clocks it, one level up its own branch, below its clock gate.
-proc port_registers {inputs outputs} {
-    set registers {}
-    foreach pin [concat [get_fanout -flat -endpoints_only -from $inputs] [get_fanin -flat -startpoints_only -to $outputs]] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq ""} continue
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
-            dict set registers [$inst getName] $inst
-        }
-    }
-    return [dict values $registers]
-}
-
-proc mean_arrival {clock} {
-    set total 0.0
-    set count 0
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set time [get_property $pin arrival_max_rise]
-        if {$time eq ""} continue
-        set total [expr {$total + $time}]
-        incr count
-    }
-    return [expr {$total / $count}]
-}
-
-set port_groups [list \
-    clk  [port_registers [get_ports {ing*_valid ing*_window[*] ing*_meta[*] dep*_ready}] \
-              [get_ports {dep*_valid dep*_window[*] dep*_length[*] dep*_consumed[*] dep*_meta[*] ing*_ready}]] \
-    hclk [port_registers [get_ports {ahb_h*}] [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]]]
-for {set pass 1} {$pass <= 2} {incr pass} {
-    set moved 0
-    set early 0
-    foreach {clock registers} $port_groups {
-        set mean [mean_arrival $clock]
-        foreach inst $registers {
-            set pin [$inst findITerm CLK]
-            set time [arrival_at [$inst getName]/CLK]
-            if {$time eq ""} continue
-            if {$time < $mean - $port_skew_target} { incr early }
-            if {$time <= $mean + $port_skew_target} continue
-            set driver ""
-            foreach load [[$pin getNet] getITerms] {
-                if {[$load isOutputSignal]} { set driver [$load getInst] }
-            }
-            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
-            $pin disconnect
-            $pin connect [[$driver findITerm A] getNet]
-            incr moved
-        }
-    }
-    puts "Port registers: pass $pass moved $moved late registers up a level, $early early"
-    if {!$moved} break
-    estimate_parasitics -placement
-}
-
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup

@@ -36,7 +36,6 @@ set cts_max_skew         30
 set sram_clock_buffer    BUFx12_ASAP7_75t_SL
 set sram_clock_lift      2
 set sram_clock_lead      60
-set port_skew_target     22
 
 # The DC clock gates set up their enable about 45 ps later than the others
 set gate_dont_use        {ICGx*DC_ASAP7_75t_*}
