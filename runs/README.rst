@@ -6,7 +6,10 @@
 Portrush-XLT runs
 =================
 
-Each run that decided something has a record in this folder. The table lists
+Each run that decided something has a record in this folder. The file
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/portrush.toml --record``) and holds the main figures of run 9, which
+later runs are compared with. The table lists
 every run in order; WNS and TNS are setup at SS, hold is the worst hold slack
 at FF, and overflow is global-route overflow.
 
@@ -23,7 +26,17 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 4    42e4a93   sign-off    >= 0       0           -11.5     --        --     --           r04_signoff_partial
 5    96eb84c   placement   +40.6      0           +0.30     --        --     --           r05_routed_eco
 5    96eb84c   eco (Vt)    +6.77      0           +6.10     --        0      --           r05_routed_eco
-6    96eb84c   sign-off    +6.46      0           +6.22     --        --     --           r05_routed_eco
+5    96eb84c   sign-off    +6.46      0           +6.22     --        --     --           r05_routed_eco
+6    a3fab83   eco (Vt)    +10.4      0           +6.59     --        0      --           r06_signoff_whole
+6    a3fab83   sign-off    -1.73      -1.73       +6.32     --        0      22,601       r06_signoff_whole
+7    a60a774   eco (Vt)    +4.45      0           +7.35     --        0      --           r07_grid_and_ports
+7    a60a774   sign-off    +6.6       0           +6.9      --        0      --           r07_grid_and_ports
+8    bd773fa   eco (Vt)    +6.44      0           +7.08     --        0      --           r07_grid_and_ports
+8    bd773fa   sign-off    >= 0       0           >= 0      --        0      --           r07_grid_and_ports
+9    3281da3   placement   +16.7      0           +0.45     --        --     --           r07_grid_and_ports
+9    3281da3   route       +1.76      0           +5.02     0         0      52,121       r07_grid_and_ports
+9    3281da3   eco (Vt)    +6.38      0           +7.08     --        0      --           r07_grid_and_ports
+9    3281da3   sign-off    +4.8       0           +5.3      --        0      --           r07_grid_and_ports
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.

@@ -1,0 +1,109 @@
+.. ===========================================================================
+.. r07_grid_and_ports.rst : grid rebuilt, port registers and slews
+.. ===========================================================================
+
+================================================
+Runs 7 to 9: grid, port registers and slews
+================================================
+
+1. Setting
+==========
+
+Run 7 (commit a60a774) carried the fixes of run 6: the constraints read
+after the parasitics in every timed stage, the rebuilt grid (M5 at 2.7 um
+in the strips, the band's M6 and M7 at the strips' pitch, 2.0 um mesh
+straps at 6.0 um), the macros' run-time Liberty copies for power, and late
+port registers moved one level up their clock branch (751 registers). Each
+layout took about 12 minutes from synthesis to GDS on 8 threads.
+
+2. Run 7
+========
+
+The flow's own figures after the Vt swap were setup +4.45 ps and hold
++7.35 ps; the router left 0 markers. The project's routed-layout check
+passed every rule in both modes (setup +4.4 ps, hold +3.6 ps at the fast
+corner on its own extraction). The whole sign-off run passed every check up
+to the drop except one:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   fail slew/func/SS: 27 pins over; worst
+        g_second_lane.u_lane1.u_stage11.u_clock_gate.u_icg_copy44/SE
+        0.3814 ns (at most 0.32)
+
+The worst static drop at peak was 12.1 mV (1.73%) on VDD and 12.8 mV
+(1.82%) on VSS, against 16.8 mV (2.4%), read from the run's voltage files.
+Setup was +6.6 ps and hold +6.9 ps at sign-off. The run was stopped in its
+timing audit once run 8 was ready, so clocks, sdc, constrained and
+exceptions were not judged on this layout.
+
+The slew misses were clock gate SE pins in the macro band's channels: where
+SE pins are sparse, one leaf buffer of the scan enable tree drove 22 pins
+over 106 x 90 um. Leaf groups are now halved until they span at most 60 um
+(commit bd773fa).
+
+3. Run 8
+========
+
+The scan enable tree grew from 2,340 to 2,362 buffers. The flow gave setup
++6.44 ps and hold +7.08 ps. Sign-off's slack passed again, and the SE
+misses were gone, but five inputs on the reset bypass net (a NOR2x1 driving
+five gates over 127 um) read 321 to 324.5 ps against 320 ps:
+
+.. code-block:: none
+
+   fail slew/func/SS: 5 pins over; worst _071824_/B 0.3245 ns (at most
+        0.32), _071826_/B 0.3245 ns (at most 0.32)
+
+The routed repair ran its design rule pass without margin, and the flow's
+extraction read that net just under the limit. The repair now keeps 10% of
+slew and capacitance in hand (commit of run 9).
+
+4. Run 9
+========
+
+The flow ran again from the floorplan, since the repair hook is an input of
+every stage. The tree stage moved 1,001 late port registers up a level in
+two passes, the scan enable tree has 2,362 buffers over 45,737 SE pins, and
+the figures were as listed below.
+
+=================  ==============  ==============  ===========================
+Stage              Setup WNS (ps)  Hold WNS (ps)   Note
+=================  ==============  ==============  ===========================
+placement          +16.7           +0.45           ideal clocks
+route              +1.76           +5.02           0 router markers
+ECO and Vt swap    +6.38           +7.08           SLVT 5.3% of 111,354 cells
+sign-off           +4.8 (func SS)  +5.3 (func FF)  met at every corner
+=================  ==============  ==============  ===========================
+
+Global routing left 102 tracks over the adjusted capacity on 99 gcell
+edges, all with free tracks, so no edge overflowed its real capacity. The
+worst static drop at peak was 12.3 mV (1.76%) on VDD and 13.9 mV (1.98%) on
+VSS. The project's routed-layout check passed in both modes (setup +5.2 ps,
+hold +3.1 ps at the fast corner on its own extraction), and make handoff
+wrote its 11 views from this layout.
+
+The whole sign-off run took 4,676 s and ended SIGNOFF FAIL with 27 checks
+passed and one failed:
+
+.. code-block:: none
+
+   fail port_skew/func/SS/clk: 0.084045 ns (at most 0.0357),
+        u_lane0.u_input.u_input.stored[617]$_DFF_P_/CLK at 0.4466,
+        mean 0.3626; 648 of 6579 port registers over
+   fail slew/func/TT: 173.67 ps (at most 60),
+        u_lane0.u_input.u_skid.stored[1055]$_DFF_P_/CLK; 997 of 43928
+        pins over
+
+The port register move caused both. Hung on the input net of its leaf
+buffer, each moved register loaded a net that the tree had sized for one
+buffer, so those nets slowed and their registers arrived later than
+before, not earlier. The step was never judged by sign-off before run 9
+(the audits of runs 7 and 8 were stopped), and it is taken out again
+(commit d144b89). Run 6 without it had 5 port registers over, by at most
+1.9 ps; a fix that sizes or adds a buffer for the late branches, instead of
+moving registers, is the next step.
