@@ -11,9 +11,10 @@
 set eco_setup_margin  5
 set eco_hold_margin   5
 
-# Slew and capacitance margins in percent. The reset bypass net read 4.5 ps
-# over the 320 ps slew limit at sign-off after a repair without margin.
-set eco_slew_margin   10
+# Slew and capacitance margins in percent. At 0 the reset bypass net read
+# 4.5 ps over the 320 ps slew limit at sign-off, and at 10 a repair buffer
+# driving 120 um read 6 ps over.
+set eco_slew_margin   20
 set eco_cap_margin    10
 
 # ------------------------------------------------------------------------------
