@@ -8,8 +8,8 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 9, which
-later runs are compared with. The table lists
+signoff/portrush.toml --record``) and holds the main figures of run 9, the last whole
+run, which later runs are compared with. The table lists
 every run in order; WNS and TNS are setup at SS, hold is the worst hold slack
 at FF, and overflow is global-route overflow.
 
@@ -37,6 +37,11 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 9    3281da3   route       +1.76      0           +5.02     0         0      52,121       r07_grid_and_ports
 9    3281da3   eco (Vt)    +6.38      0           +7.08     --        0      --           r07_grid_and_ports
 9    3281da3   sign-off    +4.8       0           +5.3      --        0      --           r07_grid_and_ports
+10   d144b89   eco (Vt)    +9.48      0           +5.67     --        0      --           r07_grid_and_ports
+10   d144b89   sign-off    >= 0       0           >= 0      --        --     --           r07_grid_and_ports
+11   5705d89   route       +9.99      0           +6.69     0         0      --           r07_grid_and_ports
+11   5705d89   eco (Vt)    +6.59      0           +5.68     --        0      --           r07_grid_and_ports
+11   5705d89   sign-off    +7.80      0           +6.19     --        --     --           r07_grid_and_ports
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ================================================
-Runs 7 to 9: grid, port registers and slews
+Runs 7 to 11: grid, port registers and slews
 ================================================
 
 1. Setting
@@ -107,3 +107,36 @@ before, not earlier. The step was never judged by sign-off before run 9
 (commit d144b89). Run 6 without it had 5 port registers over, by at most
 1.9 ps; a fix that sizes or adds a buffer for the late branches, instead of
 moving registers, is the next step.
+
+5. Runs 10 and 11
+=================
+
+Run 10 (commit d144b89) is run 9 without the port register move. The flow
+gave setup +9.48 ps and hold +5.67 ps. Sign-off's ``slack``, ``electrical``
+and ``clocks`` checks (``--only``) passed slack, but one input in the scan
+enable tree was over the slew limit, driven by a BUFx3 that the routed
+repair had put on a 120 um net:
+
+.. code-block:: none
+
+   fail slew/func/SS: 1 pins over; worst scan_enable29967/A 0.3261 ns
+        (at most 0.32)
+
+RUN10_CLOCKS
+
+Run 11 (commit 5705d89) raises the routed repair's slew margin from 10% to
+20% and reruns the two ECO stages on run 10's routed layout. Sign-off's
+``slack`` and ``electrical`` checks passed:
+
+.. code-block:: none
+
+   PASS  electrical   13 of 13 items passed, 276 s
+   PASS  slack        36 of 36 items passed, 279 s
+   figures: period_ns=0.714 setup_slack_ns=0.007798 hold_slack_ns=0.006185
+
+On run 11 the equivalence proof of the final netlist ended EQUIVALENT and
+the project's routed-layout check passed every rule in both modes (setup
++6.9 ps, hold +6.4 ps at the fast corner on its own extraction). The ECO
+stages of run 11 start from run 10's routed clock tree. Power,
+drop, DRC and the timing audit were not run on run 11; its grid is run
+9's.
