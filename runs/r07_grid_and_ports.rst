@@ -122,7 +122,20 @@ repair had put on a 120 um net:
    fail slew/func/SS: 1 pins over; worst scan_enable29967/A 0.3261 ns
         (at most 0.32)
 
-RUN10_CLOCKS
+The clocks check passed clock pin slew again but not the port window:
+
+.. code-block:: none
+
+   fail port_skew/func/SS/clk: 0.057599 ns (at most 0.0357),
+        u_lane0.u_input.u_skid.stored[111]$_DFF_P_/CLK at 0.4174,
+        mean 0.3598; 186 of 6579 port registers over
+
+Run 6 had 5 registers over by at most 1.9 ps; with the denser grid the
+placement changed, and more lane input and skid registers now sit on gated
+branches that end late. Moving registers did not help (run 9), so the next
+attempt balances the gated branches themselves in the tree stage, for
+example by sizing or bypassing the buffers behind the late clock gate
+copies.
 
 Run 11 (commit 5705d89) raises the routed repair's slew margin from 10% to
 20% and reruns the two ECO stages on run 10's routed layout. Sign-off's
