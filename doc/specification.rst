@@ -418,6 +418,15 @@ clock-gated by that stage's valid bit (pass or token) and the stall. With 15
 stages and three skid entries a lane, the window registers are about 40,000
 flops.
 
+The two clock gates at the ingress link take their enables from registers
+alone, because ``ing*_valid`` arrives 285 ps into the 714 ps cycle and its
+way to a gate across the lane left no setup time once the clock tree was
+balanced at the port registers (section 7). The input register S0 loads in
+every unstalled cycle with ``ing*_ready`` high, a waiting pass in the skid
+or a waiting token; it is read only under its pass or token bit. The input
+skid loads in every stalled cycle while it is empty, and is read only once
+its valid bit, set by a pass accepted as the stall began, is high.
+
 4.3 Command tokens
 ------------------
 

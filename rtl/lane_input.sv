@@ -85,10 +85,16 @@ module lane_input (
   // Input skid
   // ==========================================================================
 
+  // The skid loads in every stalled cycle while it is empty. It is read
+  // only while skid_valid is high, which rises in the cycle after an
+  // accepted pass meets a stall, so the pass captured then is the one that
+  // waits; while it waits ready is low and nothing is accepted. The clock
+  // gate's enable thus comes from registers alone and not from ing_valid,
+  // whose input budget left the gate no time.
   stage_register #(.WIDTH(1088)) u_skid (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (stall & accept),
+    .enable  (stall & ~skid_valid),
     .d       ({ing_window, ing_meta}),
     .q       ({skid_window, skid_meta})
   );
@@ -109,10 +115,14 @@ module lane_input (
                                : take_token ? token_meta
                                : ing_meta;
 
+  // The input register loads in every unstalled cycle in which a pass or a
+  // token may enter: ready stands for accept, so the clock gate's enable
+  // comes from registers alone. S0 is read only under input_pass or
+  // input_token, so what it takes from an idle link goes no further.
   stage_register #(.WIDTH(1088)) u_input (
     .clk     (clk),
     .scan_en (scan_en),
-    .enable  (~stall & (skid_valid | accept | token_waiting)),
+    .enable  (~stall & (skid_valid | ready | token_waiting)),
     .d       ({load_window, load_meta}),
     .q       ({input_window, input_meta})
   );
