@@ -294,9 +294,250 @@ foreach name [dict keys $sram_clocks] {
     }
     puts [format "Clock: %s at %.1f ps, %d levels up" $name [arrival_at $name/clk] $level]
 }
+# ------------------------------------------------------------------------------
+# Port register window
+# ------------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, and the specification
+# holds every register on a port path to within 5% of the period of it. The
+# builder balances gated branches coarsely: a whole lane's input and skid
+# registers came out 40 to 50 ps late. Each port register outside
+# port_window ps is traced up to the cell that joins it to the ungated tree
+# (its clock gate copy, or its leaf buffer where it has no gate). That
+# cell's clock input is tapped anew from the ungated tree net, within
+# port_window_reach um, whose driver's output arrival best centres the port
+# registers below the cell on the mean. Only one input pin moves, so the
+# chosen net's load hardly changes, and registers stay on the nets they
+# hang on, behind their own gates.
+
+# The timer's names carry no escapes; the database's escape brackets
+proc sta_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+proc clock_input {inst} {
+    foreach name {A CLK} {
+        set pin [$inst findITerm $name]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { return $pin }
+    }
+    return ""
+}
+
+proc clock_output {inst} {
+    foreach name {Y GCLK} {
+        set pin [$inst findITerm $name]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { return $pin }
+    }
+    return ""
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { return [$pin getInst] }
+    }
+    return ""
+}
+
+proc tree_cell {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match ICG* $master]}
+}
+
+proc pin_arrival {inst term} {
+    get_property [get_pins [$inst getName]/$term] arrival_max_rise
+}
+
+# Registers and tree cells below a tree cell, through buffers and gates
+proc below {inst} {
+    set registers {}
+    set cells [list $inst]
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set pending [lassign $pending cell]
+        set output [clock_output $cell]
+        if {$output eq ""} continue
+        foreach pin [[$output getNet] getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set load [$pin getInst]
+            if {[string match SDFH* [[$load getMaster] getName]]} {
+                lappend registers [sta_name $load]
+            } elseif {[tree_cell $load]} {
+                lappend cells $load
+                lappend pending $load
+            }
+        }
+    }
+    return [list $registers $cells]
+}
+
+# Buffers of the ungated tree of a clock port, macro clock buffers aside
+proc ungated_buffers {port} {
+    set block [ord::get_db_block]
+    set found {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set load [$pin getInst]
+            if {![string match BUF* [[$load getMaster] getName]]} continue
+            if {[string match clkbuf_sram_* [$load getName]]} continue
+            lappend found $load
+            lappend pending [[$load findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+
+# Registers on paths from and to the lane ports (clock gates and macros aside)
+set port_registers {}
+set port_pins [concat [get_fanout -from [get_ports $port_window_ports] -endpoints_only] \
+                      [get_fanin -to [get_ports $port_window_ports] -startpoints_only]]
+foreach pin $port_pins {
+    set name [file dirname [get_full_name $pin]]
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+        dict set port_registers $name 1
+    }
+}
+set clocked {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend clocked $inst }
+}
+
+# Arrivals of the clk registers, their mean, and the port registers outside
+# port_window ps of it; prints a line under the given label
+proc port_window_status {label} {
+    global clocked port_registers port_window arrival mean
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    set arrival [dict create]
+    foreach inst $clocked {
+        set pin [get_pins [$inst getName]/CLK]
+        if {[get_full_name [get_property $pin clocks]] ne "clk"} continue
+        set time [get_property $pin arrival_max_rise]
+        if {$time eq ""} continue
+        dict set arrival [sta_name $inst] $time
+        set sum [expr {$sum + $time}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    set outside {}
+    set late 0
+    set early 0
+    set worst 0.0
+    set timed 0
+    dict for {name _} $port_registers {
+        if {![dict exists $arrival $name]} continue
+        incr timed
+        set offset [expr {[dict get $arrival $name] - $mean}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+        if {$offset > $port_window} { incr late; lappend outside $name }
+        if {$offset < -$port_window} { incr early; lappend outside $name }
+    }
+    if {$timed < 0.9 * [dict size $port_registers]} {
+        error "port window: only $timed of [dict size $port_registers] port registers have a clk arrival"
+    }
+    puts [format "Port window: %s, mean %.1f ps over %d registers, %d port registers, worst %+.1f ps, %d late, %d early" \
+              $label $mean $count $timed $worst $late $early]
+    return $outside
+}
+
+for {set pass 1} {$pass <= $port_window_passes} {incr pass} {
+    set outside [port_window_status "pass $pass"]
+    if {![llength $outside]} break
+
+    # The cell that joins each such register to the ungated tree: the
+    # topmost clock gate on its path, or else the buffer that drives it
+    set ungated [ungated_buffers clk]
+    set tree_nets {}
+    foreach buffer $ungated { dict set tree_nets [[$buffer findITerm Y] getNet] $buffer }
+    set movers {}
+    foreach name $outside {
+        set cell [net_driver [[[$block findInst $name] findITerm CLK] getNet]]
+        set joint $cell
+        while {$cell ne "" && [tree_cell $cell]} {
+            set input [clock_input $cell]
+            if {$input eq ""} break
+            if {[dict exists $tree_nets [$input getNet]]} { set joint $cell; break }
+            set cell [net_driver [$input getNet]]
+        }
+        if {$joint ne "" && [tree_cell $joint]} { dict set movers [$joint getName] $joint }
+    }
+
+    set moved 0
+    set added [dict create]
+    dict for {_ cell} $movers {
+        lassign [below $cell] registers cells
+        set ports {}
+        set offsets {}
+        foreach name $registers {
+            if {[dict exists $port_registers $name] && [dict exists $arrival $name]} {
+                lappend ports $name
+                lappend offsets [expr {[dict get $arrival $name] - $mean}]
+            }
+        }
+        if {![llength $ports]} continue
+        set offsets [lsort -real $offsets]
+        set shift [expr {-([lindex $offsets 0] + [lindex $offsets end]) / 2.0}]
+        set spread [tcl::mathfunc::max [expr {abs([lindex $offsets 0])}] [expr {abs([lindex $offsets end])}]]
+        set input [clock_input $cell]
+        set term  [[$input getMTerm] getName]
+        set home  [$input getNet]
+        set wanted [expr {[pin_arrival $cell $term] + $shift}]
+        set x [[$cell getBBox] xMin]
+        set y [[$cell getBBox] yMin]
+
+        # Nets in reach, nearest to the wanted arrival first, by the
+        # driver's arrival and port_window_wire ps a um of new wire
+        set candidates {}
+        foreach buffer $ungated {
+            if {$buffer in $cells} continue
+            set net [[$buffer findITerm Y] getNet]
+            if {$net eq $home} continue
+            if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $port_window_taps} continue
+            set box [$buffer getBBox]
+            set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
+            if {$distance > $port_window_reach} continue
+            set time [expr {[pin_arrival $buffer Y] + $port_window_wire * $distance}]
+            lappend candidates [list $net [expr {abs($time - $wanted)}]]
+        }
+        set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$port_window_trials - 1}]]
+
+        # Each candidate is tried and timed; the best stays if it gains
+        set best $home
+        set best_spread $spread
+        foreach candidate $candidates {
+            set net [lindex $candidate 0]
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            set worst 0.0
+            foreach name $ports {
+                set offset [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+                if {abs($offset) > $worst} { set worst [expr {abs($offset)}] }
+            }
+            if {$worst < $best_spread - $port_window_gain} {
+                set best $net
+                set best_spread $worst
+            }
+        }
+        $input disconnect
+        $input connect $best
+        if {$best ne $home} {
+            dict incr added [$best getName]
+            incr moved
+        }
+    }
+    puts "Port window: $moved of [dict size $movers] clock cells tapped anew"
+    if {!$moved} break
+}
+
 estimate_parasitics -placement
 repair_clock_nets
+port_window_status "after clock net repair"
 repair_timing -setup
+port_window_status "after setup repair"
 
 # ------------------------------------------------------------------------------
 # Delay cells at the inputs
@@ -338,6 +579,7 @@ for {set step 0} {$step < [llength $input_delay_cells]} {incr step} {
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+port_window_status "after hold repair"
 
 # ------------------------------------------------------------------------------
 # Reports

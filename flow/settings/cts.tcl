@@ -37,6 +37,26 @@ set sram_clock_buffer    BUFx12_ASAP7_75t_SL
 set sram_clock_lift      2
 set sram_clock_lead      60
 
+# Port registers are held to within port_window ps of the mean clock arrival
+# in the flow's placement estimate, which reads arrivals about 1.17 times
+# sign-off's (run 10: 64.8 ps here for 57.6 ps there), against sign-off's
+# 35.7 ps (5% of the period); the rest is left for routing. A cell that
+# joins late or early port registers to the tree may be tapped anew from a
+# tree net whose driver lies within port_window_reach um: the
+# port_window_trials nets that promise the best arrival, counting
+# port_window_wire ps a um of new wire, are each tried and timed, and the
+# best stays where it brings the port registers below the cell at least
+# port_window_gain ps nearer the mean. No net takes over port_window_taps
+# new taps a pass.
+set port_window_ports    {ing* dep*}
+set port_window          20
+set port_window_passes   4
+set port_window_reach    100
+set port_window_wire     0.5
+set port_window_trials   3
+set port_window_gain     5
+set port_window_taps     2
+
 # The DC clock gates set up their enable about 45 ps later than the others
 set gate_dont_use        {ICGx*DC_ASAP7_75t_*}
 
