@@ -62,11 +62,10 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the core reset passes the two-flop synchroniser in reset_sync on both edges"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses the reset synchroniser so that rst_n drives the core reset directly in test"
+# In test, test_mode bypasses the reset synchroniser so that rst_n drives the
+# core reset directly. Shift mode only shifts the chains, whose flops take
+# SI through their own scan input, and sign-off searches it for no crossing,
+# so that mode needs no entry.
 
 [[crossing]]
 scheme = "synchroniser"
