@@ -50,7 +50,9 @@ inputs arrive 285 ps and the deparser outputs are needed 320 ps after the
 mean arrival of ``clk`` at the block's registers; the AHB ports have 1.0 ns
 each way against ``hclk``. Every register on a port path is clocked within
 5% of the period of that mean (35.7 ps for ``clk``), so the chip can take the
-mean as the block's insertion delay.
+mean as the block's insertion delay. On the signed-off layout (run 12) the
+widest is 21.1 ps, at the slow corner, where the mean is 318.1 ps; the
+hand-off timing views carry the latencies of each corner.
 
 ``rst_n`` may change at any time and is synchronised inside the block.
 ``ahb_hresetn`` must be released synchronously to ``hclk``, as the AHB-Lite

@@ -8,8 +8,9 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 9, the last whole
-run, which later runs are compared with. The table lists
+signoff/portrush.toml --record``) and holds the main figures of run 12, the
+last whole run, which ended SIGNOFF PASS and which later runs are compared
+with. The table lists
 every run in order; WNS and TNS are setup at SS, hold is the worst hold slack
 at FF, and overflow is global-route overflow.
 
@@ -42,6 +43,10 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 11   5705d89   route       +9.99      0           +6.69     0         0      --           r07_grid_and_ports
 11   5705d89   eco (Vt)    +6.59      0           +5.68     --        0      --           r07_grid_and_ports
 11   5705d89   sign-off    +7.80      0           +6.19     --        --     --           r07_grid_and_ports
+12   0da8d38   cts         +5.09      0           +4.37     --        --     51,611       r08_port_window
+12   0da8d38   route       -104.93    -1,335      +2.22     0         0      51,899       r08_port_window
+12   0da8d38   eco (Vt)    +9.32      0           +5.07     --        0      --           r08_port_window
+12   270ac8f   sign-off    +5.84      0           +5.26     --        0      22,470       r08_port_window
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
@@ -54,4 +59,5 @@ Commit     LANES       Cells       Registers   Note
 6398c7e    2           82,376      43,924      first synthesis, run 1
 ccc4ff1    2           71,215      43,928      skid and configuration entries gated
 ccc4ff1    1           37,277      22,205      the one-lane build, for comparison
+ee71f0e    2           71,425      43,928      ingress gate enables from registers
 =========  ==========  ==========  ==========  ===================================
