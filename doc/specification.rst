@@ -545,6 +545,13 @@ Table read stage        240 ps macro (218 ps + 10% typical-view derate),
 Crossing the band       one stage of wire and buffers only
 ======================  ===================================================
 
+The port budgets count from the mean clock arrival at the registers, so every
+register on a port path is clocked within 5% of the period of that mean
+(35.7 ps). Clock gates at the ports take their enables from registers, and
+the clock tree stage taps anew, from a nearby tree net, each clock gate copy
+or leaf buffer whose port registers lie outside 20 ps of the mean in the
+placement estimate.
+
 7.3 Power grid
 --------------
 
