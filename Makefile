@@ -250,7 +250,8 @@ x-check:
 # ------------------------------------------------------------------------------
 clock-skew: $(FLOW)/finish.done
 	@mkdir -p $(BUILD)/clock_skew
-	@FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) openroad -no_init -no_splash -threads 4 -exit \
+	@FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) FLOW_WORK=$(BUILD)/clock_skew \
+		openroad -no_init -no_splash -threads 4 -exit \
 		scripts/checks/clock_skew.tcl > $(BUILD)/clock_skew/final.log 2>&1; status=$$?; \
 		sed -n '/^corner/,$$p' $(BUILD)/clock_skew/final.log | grep -v '^\[' ; exit $$status
 

@@ -157,12 +157,27 @@ all 32 chains, the four-state check after reset, the routed-layout rules in
 both modes and the equivalence proof passed on this layout, and ``make
 handoff`` wrote its 11 views from it.
 
-The project's clock figure script (``make clock-skew``) reads, on its own
+The project's clock figure script (``make clock-skew``) read, on its own
 extraction, a mean insertion delay of 222.5 ps at the slow corner and port
-registers down to 182.6 ps, where sign-off's arrivals give a mean of
+registers down to 182.6 ps, where sign-off's arrivals gave a mean of
 318.1 ps and nothing beyond 21.1 ps of it. Given sign-off's slow-corner
-parasitics instead (``FLOW_SPEF``), the same script reads a mean of
+parasitics instead (``FLOW_SPEF``), the same script read a mean of
 341.9 ps with derates and the lane inputs from 318.1 to 357.0 ps, in line
-with sign-off. The script's own extraction thus reads clock wires too
-light; its figures are not used to judge the port window, and this stays
-a listed weakness of the script.
+with sign-off. Setting the kit's via resistances, or defining the
+extraction corner, changed nothing: the extraction never reached the
+timer, which takes it only through a SPEF file, so the script had timed
+bare wires. It now writes the extraction to a SPEF file and reads it back,
+as the routed-layout check does, and reads on its own the same figures as
+with sign-off's parasitics:
+
+.. code-block:: none
+
+   corner   clock  group          registers    min ps   mean ps    max ps
+   slow     clk    all              43748     192.9     341.9     402.6
+   slow     clk    north_inputs      4374     318.1     336.3     357.0
+   slow     clk    south_outputs     2197     317.6     335.6     352.3
+   fast     clk    all              43748     112.1     186.4     230.5
+   fast     clk    north_inputs      4374     168.3     179.2     198.4
+
+The self-tests of the project's checks (``make test-checks``) pass after
+the change.

@@ -3,10 +3,10 @@
 # Insertion delay and skew at port registers
 # ==============================================================================
 # openroad -no_init -exit scripts/checks/clock_skew.tcl, with FLOW_DEF naming a
-# routed DEF, FLOW_SDC the functional constraints and optionally FLOW_SPEF its
-# parasitics. Exits 1 when a figure cannot be measured, or when CLOCK_SPREAD_PS
-# is given and a port register lies further than that from the mean arrival
-# of its group.
+# routed DEF, FLOW_SDC the functional constraints, optionally FLOW_SPEF its
+# parasitics and FLOW_WORK a folder for the extraction. Exits 1 when a figure
+# cannot be measured, or when CLOCK_SPREAD_PS is given and a port register
+# lies further than that from the mean arrival of its group.
 
 source flow/settings/common.tcl
 
@@ -62,10 +62,31 @@ if {[llength $unrouted]} {
     puts "FAIL: [llength $unrouted] register clock pins on unrouted nets, such as [lindex $unrouted 0]"
     exit 1
 }
+# The extraction reaches the timer only through a SPEF file, which goes to
+# FLOW_WORK (or the temporary folder). Without that step this script timed
+# bare wires, and read a mean insertion delay of 222.5 ps at the slow corner
+# where sign-off read 318.1 ps (run 12). The via resistances are the kit's.
 if {[info exists ::env(FLOW_SPEF)]} {
     read_spef $::env(FLOW_SPEF)
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    if {[info exists ::env(FLOW_WORK)]} {
+        set work $::env(FLOW_WORK)
+    } elseif {[info exists ::env(TMPDIR)]} {
+        set work $::env(TMPDIR)
+    } else {
+        set work /tmp
+    }
+    set spef $work/clock_skew_[pid].spef
+    source $platform/setRC.tcl
+    if {[catch {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+    } message]} {
+        puts "FAIL: extraction not read: $message"
+        exit 1
+    }
+    file delete $spef
 }
 
 # ------------------------------------------------------------------------------
