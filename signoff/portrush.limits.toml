@@ -83,3 +83,10 @@ min = 1.4
 [[goal]]
 figure = "bench_pass_latency_cycles"
 max = 16
+
+# The outline is fixed at RTL freeze: a die of 486.000 x 166.320 um, the 3:1
+# outline that the synthesised area gave at 62% starting utilisation. The
+# block must sign off within it.
+[[goal]]
+figure = "die_area_um2"
+max = 80832
