@@ -17,3 +17,15 @@ proc hook_routed_repair {rules setup_margin hold_margin {slew_margin 0} {cap_mar
         -setup_margin $setup_margin -hold_margin $hold_margin \
         -design_args [list -slew_margin $slew_margin -cap_margin $cap_margin]
 }
+
+# Estimates: laypnr foretells extraction from the rules once they are read
+proc hook_estimate_rules {rules} {
+    set_extraction_rules_file $rules
+}
+
+# Shift-mode hold repair: hold cells only, at ends that miss, no limit repair
+proc hook_shift_hold_repair {rules hold_margin} {
+    repair_routed_timing -extract_args [list -ext_model_file $rules] \
+        -setup_margin 0 -hold_margin $hold_margin -skip_design \
+        -hold_args {-hold_missed_only}
+}
