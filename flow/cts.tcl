@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/path_classes.tcl
 source flow/buffer_tree.tcl
 load_stage place
 set block [ord::get_db_block]
@@ -588,6 +589,7 @@ estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
 report_clock_skew > $reports/cts_skew.rpt
+report_path_classes $reports/cts_classes.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 > $reports/cts_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 > $reports/cts_hold.rpt
 report_worst_slack -max > $reports/cts_wns.rpt

@@ -22,7 +22,7 @@ report_worst_slack -min >> $reports/eco_before.rpt
 hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
     $eco_slew_margin $eco_cap_margin
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_extraction
 
 proc slack_ps {side} {
     sta::time_sta_ui [sta::worst_slack_cmd $side]

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/path_classes.tcl
 source flow/scan.tcl
 load_stage floorplan
 
@@ -47,6 +48,7 @@ check_placement
 estimate_parasitics -placement
 set reports $build/reports
 file mkdir $reports
+report_path_classes $reports/place_classes.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 -format full_clock_expanded > $reports/place_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 > $reports/place_hold.rpt
 report_worst_slack -max > $reports/place_wns.rpt

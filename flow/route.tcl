@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source flow/setup.tcl
+source flow/path_classes.tcl
 set ::clock_tree_built 1
 load_stage cts placement
 
@@ -43,7 +44,8 @@ save_stage route
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extraction
+report_path_classes $reports/route_classes.rpt
 report_checks -corner slow -path_delay max -group_path_count 20 > $reports/route_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 > $reports/route_hold.rpt
 report_worst_slack -max > $reports/route_wns.rpt

@@ -83,13 +83,19 @@ proc read_constraints {{parasitics none}} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_wire_rc -clock -layer $::clock_wire_layer
+    # Run 12's clock tree stage read the routed table paths 30 to 80 ps too
+    # well on the layer values alone. Where the layout tool can estimate from
+    # the extraction rules, it does so from here on.
+    if {[llength [info procs hook_estimate_rules]]} {
+        hook_estimate_rules $platform/rcx_patterns.rules
+    }
     switch -- $parasitics {
         none           {}
         placement      { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
         extracted {
             set_routing_layers -signal $::signal_layers -clock $::clock_layers
-            extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+            read_extraction
         }
         default        { error "unknown parasitics $parasitics" }
     }
@@ -97,6 +103,18 @@ proc read_constraints {{parasitics none}} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
+}
+
+# The timer sees an extraction only once it is read back from SPEF. Run 12's
+# routed reports skipped that step and showed the global-route estimate
+# (-104.9 ps) where the extracted layout read -30.2 ps.
+proc read_extraction {} {
+    global platform build
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $build/extracted_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 }
 
 proc save_stage {stage} {
