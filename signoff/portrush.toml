@@ -5,10 +5,14 @@ include = ["signoff/portrush.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 patience = 3
 
+# The layout under judgement; -D flow=FOLDER judges a trial layout
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/final.gds"
+synth = "$flow/synth.v"
+def   = "$flow/final.def"
+gds   = "$flow/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
