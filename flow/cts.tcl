@@ -169,14 +169,28 @@ set scan_buffers [buffer_tree $scan_sinks $scan_enable_fanouts $scan_enable_buff
                       $scan_enable_leaf_span]
 puts "Scan enable: [llength $scan_buffers] buffers over [llength $scan_sinks] pins"
 
+# No timed mode sees a transition on these nets, so every later repair would
+# size them for area alone: the ECOs of runs 13 and 14 turned the driver of six
+# BUFx12f across the band into a BUFx2, and the slew there read 527 ps.
+foreach inst $scan_buffers {
+    $inst setDoNotTouch 1
+}
+
 detailed_placement
 estimate_parasitics -placement
+# No wire length limit here: the limit stays with the session and the clock
+# net repair below takes it too, which cut the tree's nets and left port
+# registers 56 ps off the mean (run 17).
 repair_design
 detailed_placement
 
 # ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
+# The tree and the port window step below were built and tuned on the clock
+# layer's own values. With the extraction rules in force the tree came out
+# unbalanced (run 15: port registers up to 115 ps off the mean, where the
+# window allows 20), so this stage times on the layer values from here on.
 set_dont_use $gate_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$hook_cts_options

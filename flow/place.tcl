@@ -32,7 +32,7 @@ estimate_parasitics -placement
 # on a legal placement and is followed by its own legalisation.
 detailed_placement
 buffer_ports -buffer_cell $port_buffer
-repair_design
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
