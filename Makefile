@@ -21,7 +21,7 @@ RTL_LIST  := rtl/files.f
 RTL_FILES := $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST))
 SDC_FILES := $(wildcard constraints/*.sdc)
 SDC_FUNC  := constraints/portrush_func.sdc
-SETUP     := flow/setup.tcl flow/settings/common.tcl tools/hooks.tcl $(SDC_FILES)
+SETUP     := flow/setup.tcl flow/path_classes.tcl flow/settings/common.tcl tools/hooks.tcl $(SDC_FILES)
 
 export FLOW_BUILD   := $(FLOW)
 export FLOW_SDC     := $(SDC_FUNC)
@@ -41,7 +41,7 @@ eco_inputs       := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/eco.tcl flow/e
 finish_inputs    := $(FLOW)/eco.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
 .PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan check-route test-checks picture clean FORCE
-.PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci
+.PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci assertions clock-report
 .SECONDARY:
 
 all: finish
@@ -124,7 +124,7 @@ check-route: $(FLOW)/finish.done
 
 # The sign-off command first, then the project's own scripts on the same
 # layout. Every step runs, and the target fails when any of them failed.
-SIGNOFF_SCRIPTS := check-floorplan check-route check-bumps scan-sim x-check clock-skew
+SIGNOFF_SCRIPTS := check-floorplan check-route check-bumps scan-sim x-check clock-skew assertions clock-report
 
 signoff: $(FLOW)/finish.done liberty
 	@status=0; \
@@ -256,6 +256,22 @@ clock-skew: $(FLOW)/finish.done
 		sed -n '/^corner/,$$p' $(BUILD)/clock_skew/final.log | grep -v '^\[' ; exit $$status
 
 # ------------------------------------------------------------------------------
+# Bench with the bound assertions
+# ------------------------------------------------------------------------------
+# Sign-off's bench may not reach inside the design, so the assertions on the
+# command copy registers and the gated clocks run here, with the same runs.
+assertions:
+	BUILD=$(BUILD) sh tb/run_assertions.sh
+
+# ------------------------------------------------------------------------------
+# Clock arrivals by register group
+# ------------------------------------------------------------------------------
+clock-report: $(FLOW)/finish.done
+	@mkdir -p $(BUILD)/clock_report
+	CLOCK_REPORT=$(BUILD)/clock_report/final.txt $(call layout,scripts/clock_report.tcl,$(BUILD)/clock_report/final.log)
+	@cat $(BUILD)/clock_report/final.txt
+
+# ------------------------------------------------------------------------------
 # Own checks on bad inputs
 # ------------------------------------------------------------------------------
 # Each check must fail on an input that breaks it: the floorplan rules on a
@@ -313,6 +329,26 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 		grep -q "^FAIL  $$rule (func)" $(CHECK_FAULTS)/route/constraints.log || { echo "test-checks: $$rule passed its bad input"; exit 1; }; \
 	done
 	grep -q '^FAIL  setup_slack (func): worst -' $(CHECK_FAULTS)/route/constraints.log
+	@mkdir -p $(CHECK_FAULTS)/ir_report/ir
+	printf '%s\n' '########## IR report #################' 'Net              : VDD' \
+		'Total power      : 2.53e-01 W' 'Supply voltage   : 7.00e-01 V' 'Worstcase voltage: 6.85e-01 V' \
+		'Worstcase IR drop: 1.46e-02 V' 'Percentage drop  : 2.09 %' '####################' 'SCRIPT FINISHED' \
+		| grep -v '^Worstcase IR drop' > $(CHECK_FAULTS)/ir_report/ir/VDD.log
+	! python3 scripts/power/ir_report.py --signoff $(CHECK_FAULTS)/ir_report --out $(CHECK_FAULTS)/ir_report/ir.rpt \
+		--map $(CHECK_FAULTS)/ir_report/ir.png 2> $(CHECK_FAULTS)/ir_report/report.log
+	grep -q "VDD.log: no 'Worstcase IR drop' line" $(CHECK_FAULTS)/ir_report/report.log
+	$(MAKE) --no-print-directory test-views
+	rm -rf $(CHECK_FAULTS)/copy_start && cp -r rtl $(CHECK_FAULTS)/copy_start
+	awk '/if \(start\) begin/ && ++seen == 2 { sub(/if \(start\)/, "if (!start)") } { print }' \
+		rtl/command_dispatcher.sv > $(CHECK_FAULTS)/copy_start/command_dispatcher.sv
+	! cmp -s rtl/command_dispatcher.sv $(CHECK_FAULTS)/copy_start/command_dispatcher.sv
+	! BUILD=$(CHECK_FAULTS)/copy_start sh tb/run_assertions.sh $(CHECK_FAULTS)/copy_start commands
+	grep -q 'command copy changed' $(CHECK_FAULTS)/copy_start/tb/assertions/test=commands.log
+	rm -rf $(CHECK_FAULTS)/copy_clock && cp -r rtl $(CHECK_FAULTS)/copy_clock
+	sed 's/^\( *\.CLK *\)(clk)/\1(~clk)/' rtl/clock_gate.sv > $(CHECK_FAULTS)/copy_clock/clock_gate.sv
+	! cmp -s rtl/clock_gate.sv $(CHECK_FAULTS)/copy_clock/clock_gate.sv
+	! BUILD=$(CHECK_FAULTS)/copy_clock sh tb/run_assertions.sh $(CHECK_FAULTS)/copy_clock commands
+	grep -q 'gated clock rose' $(CHECK_FAULTS)/copy_clock/tb/assertions/test=commands.log
 	@echo "test-checks: every check failed on its bad input"
 
 # ------------------------------------------------------------------------------
@@ -320,19 +356,28 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 # ------------------------------------------------------------------------------
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
 HANDOFF_SDC     := $(HANDOFF)/model_constraints
-HANDOFF_VIEWS   := portrush.gds portrush.lef portrush.v portrush_func.sdc portrush_shift.sdc \
-                   $(foreach corner,$(HANDOFF_CORNERS),portrush_$(corner).spef portrush_$(corner).lib)
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/portrush_$(corner).lib)
+HANDOFF_VIEWS   := portrush.gds portrush.odb portrush.def portrush.lef portrush.v \
+                   $(foreach mode,$(HANDOFF_MODES),portrush_$(mode).sdc) \
+                   $(foreach corner,$(HANDOFF_CORNERS),portrush_$(corner).lib portrush_$(corner).spef) \
+                   portrush_ir.rpt
 
-.PHONY: handoff
+.PHONY: handoff check-views test-views
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/portrush_$(corner).lib)
+handoff: $(HANDOFF)/views.done $(HANDOFF_LIBS) $(HANDOFF)/portrush_ir.rpt
 	@for view in $(HANDOFF_VIEWS); do test -s $(HANDOFF)/$$view || { echo "handoff: $$view missing or empty"; exit 1; }; done
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	@$(MAKE) --no-print-directory check-views
 
+# The signed-off GDS, database, DEF and netlist are copied as they are
 $(HANDOFF)/views.done: $(FLOW)/finish.done $(SETUP) flow/handoff.tcl
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(FLOW)/final.gds $(HANDOFF)/portrush.gds
+	cp $(FLOW)/final.odb $(HANDOFF)/portrush.odb
+	cp $(FLOW)/final.def $(HANDOFF)/portrush.def
+	cp $(FLOW)/final.v   $(HANDOFF)/portrush.v
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" $(call layout,flow/handoff.tcl,$(HANDOFF)/views.log)
 	@touch $@
 
@@ -349,11 +394,43 @@ $(HANDOFF)/portrush_%.lib: $(HANDOFF_SDC)/portrush_func.sdc flow/handoff_timing.
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* FLOW_SDC=$(HANDOFF_SDC)/portrush_func.sdc \
 		$(call layout,flow/handoff_timing.tcl,$(HANDOFF)/timing_$*.log)
 
+# Static drop at peak load, from the power and drop results of the last
+# whole sign-off run
+SIGNOFF_RESULTS := $(BUILD)/signoff/portrush
+
+$(HANDOFF)/portrush_ir.rpt: $(HANDOFF)/views.done $(SIGNOFF_RESULTS)/report.json scripts/power/ir_report.py
+	python3 scripts/power/ir_report.py --signoff $(SIGNOFF_RESULTS) --out $@ --map $(HANDOFF)/portrush_ir.png
+
+# The views read back: ports, pin shapes and order, and at each corner the
+# Liberty view's interface timing against the block's own. The view may be
+# less demanding than the block by VIEWS_OPTIMISM_PS at most and more
+# demanding by VIEWS_PESSIMISM_PS (integration notes, section 1.2).
+VIEWS_OPTIMISM_PS  := 3
+VIEWS_PESSIMISM_PS := 30
+VIEWS_CHECK        := python3 scripts/checks/views.py $(HANDOFF) --interface doc/interface.rst
+
+check-views:
+	$(VIEWS_CHECK) --views $(HANDOFF_VIEWS) --corners $(HANDOFF_CORNERS) --untimed rst_n \
+		--optimism $(VIEWS_OPTIMISM_PS) --pessimism $(VIEWS_PESSIMISM_PS) --work $(HANDOFF)/check
+
+# The order must fail on the LEF with two window pins swapped, and the
+# reading on a LEF line that it does not know.
+test-views: $(HANDOFF)/views.done
+	@mkdir -p $(CHECK_FAULTS)/views
+	sed -e 's/ing0_window\[0\]$$/@swap@/' -e 's/ing0_window\[1\]$$/ing0_window[0]/' -e 's/@swap@$$/ing0_window[1]/' \
+		$(HANDOFF)/portrush.lef > $(CHECK_FAULTS)/views/swapped.lef
+	! $(VIEWS_CHECK) --lef $(CHECK_FAULTS)/views/swapped.lef --parts order > $(CHECK_FAULTS)/views/swapped.log
+	grep -q '^FAIL order: north edge, pin 1: ing0_window\[1\] ' $(CHECK_FAULTS)/views/swapped.log
+	sed '0,/^    USE SIGNAL ;$$/s//    USE SIGNAL ;\n    SHAPE_UNKNOWN 1 ;/' $(HANDOFF)/portrush.lef > $(CHECK_FAULTS)/views/unparsed.lef
+	! $(VIEWS_CHECK) --lef $(CHECK_FAULTS)/views/unparsed.lef --parts order > $(CHECK_FAULTS)/views/unparsed.log
+	grep -q '^FAIL read: .*unparsed: SHAPE_UNKNOWN 1 ;' $(CHECK_FAULTS)/views/unparsed.log
+	@echo "test-views: the swapped pins and the unknown line were found"
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # Runs the steps in order and stops at the first failure
-CI_STEPS := ci-bench finish ci-early check-bumps check-floorplan check-route test-checks test-liberty equivalence scan-sim x-check
+CI_STEPS := ci-bench assertions finish ci-early check-bumps check-floorplan check-route test-checks test-liberty equivalence scan-sim x-check
 
 ci-bench: liberty
 	signoff run signoff/portrush.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-bench

@@ -261,3 +261,121 @@ from ``scan_in[i]`` to ``scan_out[i]`` on the rising edge of their clock.
 Chains 0 to 30 are on ``clk`` and chain 31 on ``hclk``. The flops' outputs
 are inverting, so a chain of an odd length returns the complement of its
 input. ``scan_out`` is 0 in the RTL, which holds no chains.
+
+7. Pin order
+============
+
+The floorplan places every signal pin on the die edge, and the hand-off
+views carry the same pin shapes in the DEF, the GDS and the LEF abstract.
+The die is 486.000 x 166.320 um. Positions below are pin centres along the
+edge, in um from the die's lower-left corner.
+
+7.1 Edges
+---------
+
+Each edge carries its pins on one layer, as listed below. A pin shape is
+given as its width along the edge by its depth into the die.
+
+=====  =====  =====  ===============  ==============
+Edge   Layer  Pins   Pitch (um)       Pin shape (um)
+=====  =====  =====  ===============  ==============
+North  M5     2,182  0.192 or 0.240   0.024 x 0.084
+South  M5     2,212  0.192 or 0.240   0.024 x 0.084
+West   M4     95     0.960            0.024 x 0.084
+East   M4     66     0.960            0.024 x 0.084
+=====  =====  =====  ===============  ==============
+
+On the long edges each pin stands on its own M5 track (0.048 um), and
+neighbours within a group are four or five tracks apart, 0.207 um on
+average. Each lane's byte 0 (bits 1023 to 1016 of its window) lies nearest
+the centre line, and lane 1 mirrors lane 0 about it. Bit b of a lane's
+output window stands at the x of bit b of its input window, so a byte that a
+pass leaves unedited runs straight across the block. The short edges hold
+their pins at one pitch around the middle of the edge.
+
+In the netlist and the Liberty views every bus is declared from its highest
+bit down to bit 0, as in ``ing0_window[1023:0]``. In the tables below a
+range such as ``ing0_window[0:1023]`` lists the bits in the order in which
+they stand along the edge, the first one first.
+
+7.2 North edge
+--------------
+
+The north edge is listed from west to east.
+
+=====  =======================  =========  =====  =========  =========
+Group  Pins                     Direction  Count  From (um)  To (um)
+=====  =======================  =========  =====  =========  =========
+1      ``ing0_window[0:1023]``  in         1,024  12.348     224.316
+2      ``ing0_meta[0:63]``      in         64     228.684    241.740
+3      ``ing0_valid``           in         1      241.932    241.932
+4      ``ing0_ready``           out        1      242.172    242.172
+5      ``clk``                  in         1      242.796    242.796
+6      ``rst_n``                in         1      243.180    243.180
+7      ``ing1_ready``           out        1      243.804    243.804
+8      ``ing1_valid``           in         1      244.044    244.044
+9      ``ing1_meta[63:0]``      in         64     244.236    257.292
+10     ``ing1_window[1023:0]``  in         1,024  261.660    473.628
+=====  =======================  =========  =====  =========  =========
+
+7.3 South edge
+--------------
+
+The south edge is listed from west to east.
+
+=====  =======================  =========  =====  =========  =========
+Group  Pins                     Direction  Count  From (um)  To (um)
+=====  =======================  =========  =====  =========  =========
+1      ``dep0_window[0:1023]``  out        1,024  12.348     224.316
+2      ``dep0_meta[0:63]``      out        64     225.372    238.428
+3      ``dep0_consumed[0:7]``   out        8      238.620    240.108
+4      ``dep0_length[0:7]``     out        8      240.300    241.740
+5      ``dep0_valid``           out        1      241.932    241.932
+6      ``dep0_ready``           in         1      242.172    242.172
+7      ``dep1_ready``           in         1      243.804    243.804
+8      ``dep1_valid``           out        1      244.044    244.044
+9      ``dep1_length[7:0]``     out        8      244.236    245.676
+10     ``dep1_consumed[7:0]``   out        8      245.868    247.356
+11     ``dep1_meta[63:0]``      out        64     247.548    260.604
+12     ``dep1_window[1023:0]``  out        1,024  261.660    473.628
+=====  =======================  =========  =====  =========  =========
+
+7.4 West edge
+-------------
+
+The west edge is listed from south to north. The AHB-Lite pins stand in the
+order of their names, and ``hclk`` takes the middle of the edge.
+
+=====  =====================  =========  =====  =========  =========
+Group  Pins                   Direction  Count  From (um)  To (um)
+=====  =====================  =========  =====  =========  =========
+1      ``ahb_haddr[0:11]``    in         12     38.028     48.588
+2      ``ahb_hburst[0:2]``    in         3      49.548     51.468
+3      ``ahb_hprot[0:3]``     in         4      52.428     55.308
+4      ``ahb_hrdata[0:27]``   out        28     56.268     82.188
+5      ``hclk``               in         1      83.148     83.148
+6      ``ahb_hrdata[28:31]``  out        4      84.108     86.988
+7      ``ahb_hready``         in         1      87.948     87.948
+8      ``ahb_hreadyout``      out        1      88.908     88.908
+9      ``ahb_hresetn``        in         1      89.868     89.868
+10     ``ahb_hresp``          out        1      90.828     90.828
+11     ``ahb_hsel``           in         1      91.788     91.788
+12     ``ahb_hsize[0:2]``     in         3      92.748     94.668
+13     ``ahb_htrans[0:1]``    in         2      95.628     96.588
+14     ``ahb_hwdata[0:31]``   in         32     97.548     127.308
+15     ``ahb_hwrite``         in         1      128.268    128.268
+=====  =====================  =========  =====  =========  =========
+
+7.5 East edge
+-------------
+
+The east edge is listed from south to north. Each chain's input stands
+next to its output, in chain order.
+
+=====  =================================================  =========  =====  =========  =========
+Group  Pins                                               Direction  Count  From (um)  To (um)
+=====  =================================================  =========  =====  =========  =========
+1      ``scan_en``                                        in         1      51.948     51.948
+2      ``test_mode``                                      in         1      52.908     52.908
+3      ``scan_in[0:31]``, ``scan_out[0:31]`` alternating  in, out    64     53.868     114.348
+=====  =================================================  =========  =====  =========  =========

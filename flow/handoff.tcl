@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff.tcl
-# Abstract, netlist, parasitics and constraints of portrush
+# Abstract, parasitics and constraints of portrush
 # ==============================================================================
 
 source flow/setup.tcl
@@ -9,10 +9,12 @@ read_db $build/final.odb
 set handoff $::env(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
-# Abstract and netlist
+# Abstract
 # ------------------------------------------------------------------------------
+# Every layer that the block uses is blocked over the whole die. The pins keep
+# their own shapes, and VDD and VSS carry the block's grid up to the M9
+# straps on which the chip's bumps land.
 write_abstract_lef -bloat_occupied_layers $handoff/portrush.lef
-write_verilog $handoff/portrush.v
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -33,8 +35,13 @@ foreach corner {slow fast} {
 # ------------------------------------------------------------------------------
 # Constraints by mode
 # ------------------------------------------------------------------------------
+# Both modes are read before either is written. Each picks its budgets'
+# reference register from the arrivals of the corners above.
 foreach mode {func shift} {
     read_sdc -mode $mode constraints/portrush_$mode.sdc
+}
+foreach mode {func shift} {
+    set_mode $mode
     set_propagated_clock [all_clocks]
-    write_sdc -mode $mode $handoff/portrush_$mode.sdc
+    write_sdc $handoff/portrush_$mode.sdc
 }
