@@ -9,28 +9,120 @@ Portrush-XLT integration notes
 1. Hand-off views
 =================
 
-The block is handed over as one flat hard macro. The views are built by
-``make handoff`` from the routed database and land in ``build/handoff/``.
+The block is handed over as one flat hard macro. ``make handoff`` builds the
+views below from the signed-off layout into ``build/handoff/``, fails when
+any of them is missing or empty, and then reads them back (section 1.2). The
+GDS, database, DEF and netlist are the signed-off files themselves.
 
-==================  ============================================================
-View                Contents
-==================  ============================================================
-portrush.gds        layout, kit cells and macros merged
-portrush.lef        abstract: outline, pins on their edges, obstructions M1 to M7
-portrush.def        placed and routed database in DEF
-portrush.v          final netlist with scan chains
-portrush_*.lib      timing views, one corner a file, written from an SDC without
-                    driving cells
-portrush_*.spef     extracted parasitics, one corner a file
-portrush_func.sdc   functional constraints
-portrush_shift.sdc  scan shift constraints
-portrush_ir.rpt     static drop at peak load
-==================  ============================================================
+1.1 Views
+---------
+
+The views that ``make handoff`` builds are listed below.
+
+=====================  ========================================================
+View                   Contents
+=====================  ========================================================
+portrush.gds           layout with the kit's cells merged, macros as abstracts
+portrush.odb           routed database, in the layout tool's own format
+portrush.def           routed database in DEF
+portrush.lef           abstract: outline, signal pins on their edges, VDD and
+                       VSS with the block's grid from M1 to M9, obstructions
+                       over the whole die on M1 to M9
+portrush.v             final netlist with scan chains
+portrush_func.sdc      functional constraints
+portrush_shift.sdc     scan shift constraints
+portrush_slow.lib      timing view of mode ``func`` at SS, 0.63 V, 100 C
+portrush_typical.lib   timing view of mode ``func`` at TT, 0.70 V, 25 C
+portrush_fast.lib      timing view of mode ``func`` at FF, 0.77 V, 0 C
+portrush_slow.spef     extracted parasitics for the slow corner
+portrush_typical.spef  the same extraction, for the typical corner
+portrush_fast.spef     the same extraction, for the fast corner
+portrush_ir.rpt        static drop per rail at peak load, from the last whole
+                       sign-off run, with its drop map ``portrush_ir.png``
+=====================  ========================================================
+
+The views fall short of a production hand-off in the ways below.
+
+- The kit holds one extraction model, so the three SPEF files are one
+  extraction under three names, and the corners differ only in their cell
+  libraries.
+- The SRAM macros have a typical timing view only. Every timing view times
+  their arcs at typical delays with the constraints' 10% derate, so figures
+  on paths through a macro are estimates. The kit has no GDS of the macros,
+  so the GDS holds their LEF abstracts. The IR report rests on the
+  specification's macro power and is an estimate as well.
+- The timing views model mode ``func`` alone and carry no power data and no
+  supply pins. Shift timing needs the netlist, its SPEF and
+  ``portrush_shift.sdc``.
+- The timing views' delay arcs carry no OCV derate, while their setup and
+  hold values carry the block's 5%. A top must therefore apply its own 5%
+  derate to the block's arcs, as the check in section 1.2 does.
+- The layout tool writes the timing views with its own timer, which times
+  some AO331 and AO332 cells slower than the open timer, OpenSTA (by 9 to
+  23 ps on the two paths examined). Some setup and hold values are therefore
+  pessimistic, by up to 26.8 ps at SS (``ahb_hwdata[26]``, run 12).
+- The timing views leave out path exceptions written with ``-through`` or
+  ``-to``, and give ``rst_n`` a setup value against ``clk``, where the block
+  bounds it by a maximum delay that ignores clock latency.
+- The constraints count the port budgets from internal registers (section
+  3), so they serve the block's own netlist only. Their driving cells name
+  the slow corner's library.
+- The LEF blocks every layer over the whole die, so nothing is routed across
+  the block, and its supply pins carry the whole grid, which makes the file
+  16 MB. It holds no antenna figures, because the kit has no antenna rules.
+- Only the layout tool in use opens the database, and the DEF carries the
+  same layout for other tools.
+- The netlist lists its ports as scalars first and then buses, each in
+  alphabetical order, not in the RTL's order, so the top connects the block
+  by name.
+
+1.2 Views check
+---------------
+
+``make check-views`` reads every view back. It compares the ports, their
+directions and bus ranges in the LEF, the DEF, the netlist and the three
+timing views. It compares each LEF pin shape with the DEF and with the
+GDS's pin shape and label, and the pins' order, layers and pitches with the
+interface specification, section 7. At each corner it then times the final
+netlist on that corner's SPEF, and the corner's timing view alone in a
+one-cell wrapper, in a session each, both with the functional constraints
+(the same clocks, uncertainty, derate, drivers and loads). It compares the
+setup and hold of every timed input, and the late and early clock-to-output
+of every output, on the north, south and west edges, for a rising and a
+falling signal, counted from the clock's edge at its source. ``rst_n`` is
+left out for the reason above, and the east edge's ports are held or false
+in this mode.
+
+A timing view passes when it is at most 3 ps less demanding than the block
+and at most 30 ps more demanding. The 3 ps cover the view's tables, which
+give each value at a few input slews and loads and interpolate between them
+(up to 2.2 ps on run 12). An error in that direction would hide a miss at
+the top, so it is held to that size. The 30 ps cover the layout tool's
+slower timing of AO331 and AO332 cells, which costs the top margin but
+hides no miss. A view of the wrong corner moves the figures by far more,
+for example 260 ps on the late clock-to-output of ``dep0_window[5]``
+between SS and FF.
+
+The views of run 12's layout passed every comparison. The largest
+differences at the 4,464 timed ports (17,856 figures a corner) are listed
+below.
+
+======  ==============================================  ===============================================
+Corner  View more demanding                             View less demanding
+======  ==============================================  ===============================================
+SS      26.78 ps, ``ahb_hwdata[26]`` setup, fall        1.82 ps, ``ing0_window[4]`` hold, rise
+TT      17.78 ps, ``ahb_hwdata[26]`` setup, fall        2.06 ps, ``ing0_window[4]`` hold, fall
+FF      14.95 ps, ``ahb_hwdata[26]`` setup, fall        2.23 ps, ``ing1_window[2]`` hold, fall
+======  ==============================================  ===============================================
 
 2. Placement and pins
 =====================
 
-The block sits between the ingress pipeline (north) and the deparser (south).
+The chip carries four blocks, one for each pipeline, and each sits between
+its pipeline's ingress stage (north) and deparser (south). The die of each
+is 486.000 x 166.320 um (80,831.5 um2), the outline frozen with the RTL, and
+run 12 signed off within it.
+
 Lane 0 takes the west half of both long edges and lane 1 the east half. Each
 lane's window pins run with byte 0 nearest the centre line, and each output
 pin lies at the x of the input pin of the same byte, so the neighbours can
@@ -39,37 +131,244 @@ edge, the scan ports and ``test_mode`` on the east edge, and ``clk`` and
 ``rst_n`` at the centre of the north edge.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry only the power mesh,
-and the chip's bumps land on M9 straps (section 4).
+and the chip's bumps land on M9 straps (section 6).
 
-3. Clocks, resets and timing
-============================
+The four blocks differ only in their block number, which software writes as
+table 6 (interface specification, section 3.2). The block number has no
+reset, so software must give each block a different number (0 to 3) before
+traffic starts. Otherwise two blocks can give fragments the same
+identification.
+
+3. Clocks and insertion delay
+=============================
 
 ``clk`` (1.40 GHz) and ``hclk`` (500 MHz) are asynchronous, and every path
-between them is bounded inside the block. The port budgets assume the window
-inputs arrive 285 ps and the deparser outputs are needed 320 ps after the
-mean arrival of ``clk`` at the block's registers; the AHB ports have 1.0 ns
-each way against ``hclk``. Every register on a port path is clocked within
-5% of the period of that mean (35.7 ps for ``clk``), so the chip can take the
-mean as the block's insertion delay. On the signed-off layout (run 12) the
-widest is 21.1 ps, at the slow corner, where the mean is 318.1 ps; the
-hand-off timing views carry the latencies of each corner.
+between them is bounded inside the block. In shift both run at 100 MHz.
+Every register has a synchronous reset, so each clock must run while its
+domain is in reset.
 
-``rst_n`` may change at any time and is synchronised inside the block.
+The port budgets of section 4 count from the mean clock arrival at the
+block's registers. The chip therefore balances its clock tree to each
+block's ``clk`` and ``hclk`` pins with that mean as the block's insertion
+delay. The means of run 12's sign-off are listed below, with the window that
+the port registers hold to them, which is the largest distance of any
+register on a port path from the mean.
+
+======  ===============  =================  ================  ==================
+Corner  clk mean (ps)    clk window (ps)    hclk mean (ps)    hclk window (ps)
+======  ===============  =================  ================  ==================
+SS      318.1            21.1               178.1             14.5
+TT      245.9            18.6               140.3             12.1
+FF      206.8            20.1               119.8             10.5
+======  ===============  =================  ================  ==================
+
+The window's limit is 5% of the period, which is 35.7 ps for ``clk`` and
+100 ps for ``hclk`` in mode ``func``, and 500 ps for both in mode ``shift``.
+In ``func`` the windows cover 6,579 ``clk`` and 206 ``hclk`` port registers.
+In ``shift`` the means are the same, and the ``clk`` window is 32.4 ps (SS)
+over 6,716 registers.
+
+4. Port budgets
+===============
+
+Every budget is a delay outside the block, counted from the mean clock
+arrival of section 3. An input delay is the time after that arrival at which
+the neighbour's signal reaches the pin. An output delay is the time that the
+neighbour needs after the pin before the next arrival. The functional
+budgets are listed below.
+
+=====  =====  ========  ========  ================================================
+Clock  Dir    Min (ps)  Max (ps)  Ports
+=====  =====  ========  ========  ================================================
+clk    in     0         285       ``ing*_valid``, ``ing*_window``, ``ing*_meta``,
+                                  ``dep*_ready``
+clk    out    0         320       ``dep*_valid``, ``dep*_window``,
+                                  ``dep*_length``, ``dep*_consumed``,
+                                  ``dep*_meta``, ``ing*_ready``
+hclk   in     0         1,000     every ``ahb_*`` input, ``ahb_hresetn`` included
+hclk   out    0         1,000     ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+=====  =====  ========  ========  ================================================
+
+``rst_n`` has an input delay of 0 and a bound of one ``clk`` period (714 ps)
+to the first stage of its synchroniser, with no hold check. ``scan_en`` and
+``test_mode`` must be held at 0, and the scan ports are not timed in this
+mode. Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output drives
+4 fF, except the AHB outputs, which drive 10 fF. Setup uncertainty is 21 ps,
+hold uncertainty 8 ps, and the derate is 5% early and late.
+
+On run 12's sign-off the input paths met the 285 ps budget with 5.8 ps to
+spare at SS (``ing1_valid`` to a lane 1 input register), so a neighbour
+cannot run past its budget. Output setup slack was +74.0 ps at SS and
+output hold slack +47.1 ps at FF.
+
+The scan shift budgets are listed below. Both clocks have a period of 10 ns.
+
+=====  =====  ========  ========  ================================================
+Clock  Dir    Min (ps)  Max (ps)  Ports
+=====  =====  ========  ========  ================================================
+clk    in     0         3,000     ``rst_n``, ``ing*``, ``dep*_ready``,
+                                  ``scan_in[30:0]``
+clk    out    0         3,000     ``dep*`` outputs, ``ing*_ready``,
+                                  ``scan_out[30:0]``
+hclk   in     0         3,000     ``ahb_*`` inputs, ``scan_in[31]``
+hclk   out    0         3,000     ``ahb_*`` outputs, ``scan_out[31]``
+=====  =====  ========  ========  ================================================
+
+``scan_en`` and ``test_mode`` are held at 1 in shift.
+
+5. Resets
+=========
+
+Each clock domain has its own reset, and either may be asserted alone. While
+a domain is in reset, no port of that domain accepts a transfer.
+
+5.1 Core reset
+--------------
+
+``rst_n`` may change at any time. Both of its edges pass a two-flop
+synchroniser on ``clk``, so the core reset begins two rising edges after
+``rst_n`` falls and ends two rising edges after it rises. ``rst_n`` must
+therefore stay low for at least three ``clk`` cycles with ``clk`` running.
+
+During the core reset ``ing*_ready`` and ``dep*_valid`` are 0, and every
+pass in flight is dropped. The neighbours must treat those packets as lost.
+Tables, MTU profiles, source addresses and the block number keep their
+contents, and the fragment identification counts restart at 0. The AHB side
+keeps running. A command that has not acted yet is held and runs again once
+the reset has ended, and a CMD write receives ERROR while STATUS core in
+reset reads 1.
+
+5.2 Fabric reset
+----------------
+
 ``ahb_hresetn`` must be released synchronously to ``hclk``, as the AHB-Lite
-bus reset normally is, and is timed as an ``hclk`` input. The chip must hold
-``scan_en`` and ``test_mode`` at 0 in functional operation.
+bus reset normally is, and is timed as an ``hclk`` input. It clears the AHB
+slave state. During it ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no
+transfer is taken. The lanes keep running with the tables as they are. A
+command that the core has begun runs to its end, and one whose request had
+not reached the core is dropped, so software reads STATUS until busy is 0
+and repeats it.
 
-4. Power
+5.3 First cycle after a reset
+-----------------------------
+
+What each neighbour may send in the first cycle after each reset is listed
+below.
+
+===========  ============================================  ============================================
+Neighbour    After a core reset                            After a fabric reset
+===========  ============================================  ============================================
+Ingress      a pass, which is taken, because               a pass, as the lanes never stopped
+             ``ing*_ready`` is 1 in that cycle
+Deparser     ``dep*_ready`` at any value                   ``dep*_ready`` at any value
+AHB master   any transfer, though a CMD write receives     any transfer, which is taken, though a DATA
+             ERROR until STATUS core in reset reads 0,     or CMD write receives ERROR in the first
+             about two ``hclk`` cycles after the core      two cycles, while STATUS reads 0x23
+             reset ends
+===========  ============================================  ============================================
+
+A transfer that receives ERROR changes nothing, so software repeats it.
+
+6. Power
 ========
 
-The block expects bumps at 50 um pitch over its area, VDD and VSS
-alternating. Each bump lands on the M9 straps of its own net. The drop
-budget inside the block is 2.4% at peak load, so a chip-level grid adds its
-own drop on top of that and must keep the sum within the chip's budget.
+The supply is 0.70 V. At peak load, the sustained run of minimum-size
+packets on both lanes, one block draws 253.4 mW at TT on run 12's sign-off,
+about 0.36 A, and four blocks about 1.45 A. These are estimates, because the
+macros count at the specification's 2.0 and 3.0 mW and their timing views
+are typical only.
 
-5. Scan
+The block's share of the chip's static drop is 2.4% at peak (16.8 mV), the
+specification's 3% at 1.25 times peak, counted from the bumps to the cells
+with the bumps as ideal sources. On run 12 the drop was 2.09% (14.6 mV) on
+VDD and 1.68% (11.8 mV) on VSS, both estimates. Drops add across levels, so
+the chip's own drop from its supply to each bump must fit in what the chip's
+budget leaves after the block's 2.4%.
+
+The grid expects the bumps listed below, at 50 um pitch in ten columns and
+three rows, VDD and VSS alternating, 15 of each. The coordinates are bump
+centres in orientation N from the die's lower-left corner.
+
+=====  ========  ===============================  ===============================
+Row    y (um)    VDD at x (um)                    VSS at x (um)
+=====  ========  ===============================  ===============================
+0      33.16     18, 118, 218, 318, 418           68, 168, 268, 368, 468
+1      83.16     68, 168, 268, 368, 468           18, 118, 218, 318, 418
+2      133.16    18, 118, 218, 318, 418           68, 168, 268, 368, 468
+=====  ========  ===============================  ===============================
+
+Each bump feeds only its own net's M9 straps (2.0 um wide, 6.0 um pitch), at
+their M8 vias inside a 20 um square centred on it. These 163 VDD and 170 VSS
+points are the drop run's only sources, so a bump that misses its site
+voids the figure. The map holds in orientation FS as well. In FN or S the
+columns reverse and each site takes the other net, so the chip's
+checkerboard must then be offset by one pitch at that block.
+
+7. Scan
 =======
 
 The 32 chains shift on the rising edge of their clock with ``scan_en`` and
-``test_mode`` at 1. Chains 0 to 30 are on ``clk`` and chain 31 on ``hclk``;
-the chip's tester interface must clock both at 100 MHz in shift.
+``test_mode`` at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
+chains of run 12's netlist are listed below, and the project's shift
+simulation passed a pattern through each of them.
+
+=========  =====  ================
+Chains     Clock  Flops a chain
+=========  =====  ================
+0 to 30    clk    1,410 or 1,411
+31         hclk   206
+=========  =====  ================
+
+A load of every chain takes 1,411 cycles, 14.1 us at 100 MHz. The flops'
+outputs are inverting, so the 12 chains of 1,411 flops (2, 5, 7, 10, 12, 15,
+18, 20, 23, 25, 28 and 30) return the complement of their input. Chain
+lengths follow the layout and can change with a rebuild. In ``test_mode``
+the core reset synchroniser is bypassed, so ``rst_n`` drives the core reset
+directly.
+
+8. Open items
+=============
+
+Run 12 signed off with nothing listed as pending. The points below are open
+for the chip.
+
+- The bump map is centred on the die, because the block's place on the
+  chip's bump grid was not known. A chip grid that cannot meet it needs a
+  new map and a new drop run.
+- Paths that touch a macro, the power and the drop rest on the macros'
+  typical-only views and the specification's macro power, so they are
+  estimates.
+- The kit holds one extraction model, so the slow, typical and fast
+  parasitics are one extraction, in the views and at sign-off.
+- The kit has no antenna rules, and DRC ran on the flow's ASAP7 deck, the
+  only one the kit has.
+- No capture mode (``scan_en`` 0, ``test_mode`` 1) is constrained, so
+  ``rst_n`` driving the core reset directly is timed only in shift.
+- No chip-level timing or drop run has been made with these views.
+
+9. Rebuilding the views
+=======================
+
+Every view is rebuilt from a checkout of the repository with the installed
+tools (listed in ``tools/README.rst``), the sign-off command and the ASAP7
+kit in ``$FLOW_HOME/platforms/asap7``. Each stage saves a database and a DEF
+in ``build/flow/`` and reruns only when the content of its inputs changes,
+so a target builds every stage it needs. The targets are listed below.
+
+==================  ===============================================================
+Target              Builds
+==================  ===============================================================
+``make synth``      synthesised netlist, ``build/flow/synth.v``
+``make``            layout to GDS, ``build/flow/final.def``, ``final.odb``,
+                    ``final.v`` and ``final.gds``
+``make handoff``    GDS, LEF, netlist, SDC of both modes, and SPEF and Liberty at
+                    the slow, typical and fast corners, in ``build/handoff/``
+``make liberty``    SRAM views without placeholder power, for the power run
+``make bumps``      bump feed points, ``signoff/bumps.toml``, from the floorplan
+``make power``      power and static drop at peak load, in ``build/signoff/ir/``
+``make signoff``    the whole sign-off and the project's own checks
+``make ci``         the CI steps, from the bench to the four-state check
+==================  ===============================================================
+
+``make signoff`` needs about 36 GB of memory, and its sign-off part took
+4,864 s on run 12.

@@ -116,26 +116,26 @@ The push length is ``P = 48 + 16 x n`` (64, 80, 96 or 112). The new length is
 
 The outer IPv6 header and segment routing header are written as below.
 
-=============  =========================================================
-Bytes          Value
-=============  =========================================================
-0              0x60 (version 6, traffic class 0)
-1              0x00 (flow label bits 19 to 16)
-2..3           flow label bits 15 to 0: 0x00, flow hash
-4..5           payload length: new length - 40
-6              next header 43 (routing)
-7              hop limit 64
-8..23          source address register selected by the policy
-24..39         SID[0]
-40             SRH next header: 4 for inner IPv4, 41 for inner IPv6
-41             SRH header extension length: 2n
-42             routing type 4
-43             segments left: n - 1
-44             last entry: n - 1
-45             flags 0
-46..47         tag 0
-48+16j..63+16j segment list [j] = SID[n-1-j], for j = 0 to n-1
-=============  =========================================================
+==============  =========================================================
+Bytes           Value
+==============  =========================================================
+0               0x60 (version 6, traffic class 0)
+1               0x00 (flow label bits 19 to 16)
+2..3            flow label bits 15 to 0: 0x00, flow hash
+4..5            payload length: new length - 40
+6               next header 43 (routing)
+7               hop limit 64
+8..23           source address register selected by the policy
+24..39          SID[0]
+40              SRH next header: 4 for inner IPv4, 41 for inner IPv6
+41              SRH header extension length: 2n
+42              routing type 4
+43              segments left: n - 1
+44              last entry: n - 1
+45              flags 0
+46..47          tag 0
+48+16j..63+16j  segment list [j] = SID[n-1-j], for j = 0 to n-1
+==============  =========================================================
 
 ``length`` is ``P`` and ``consumed`` is 0. The MTU of the policy's profile is
 compared with the new length: a new length above the MTU sends the packet to
@@ -589,6 +589,44 @@ otherwise draws its current sideways through M6. The mesh straps are the
 widest that M8 and M9 allow, at the pitch that keeps their 1.0 um wide-metal
 spacing.
 
+7.3.1 Currents and drop at peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of the hand-off IR report on the sign-off
+results of run 12. They rest on the typical-only fakeram views and on the
+macro power above, so they are estimates. The load is 253.4 mW, which is
+362.0 mA a rail at 0.70 V. The band spans the macros' rows (y 41.04 to
+126.00 um) and counts the channels between them, whose M5 straps are the
+strips'. The centre column is the policy column inside the band. The
+current of each region is listed below.
+
+=============  ============  =====  =====
+Region         Current (mA)  Share  A/mm2
+=============  ============  =====  =====
+North strip    132.1         36.5%  7.19
+Macro band     110.5         30.5%  2.80
+Centre column  5.9           1.6%   4.14
+South strip    113.5         31.4%  6.06
+=============  ============  =====  =====
+
+The IR run gives voltages at the instance pins alone, so the mesh, the
+straps and M1 to M4 have no figure of their own. The macros draw from M4
+pins under the M5 straps, so their worst point bounds the mesh and the
+straps together over the band. The budgets are compared with run 12 below.
+
+=====================  ==============  =============  =============
+Layer group            Budget          VDD            VSS
+=====================  ==============  =============  =============
+M8 and M9 mesh         0.8%            not given      not given
+M5 to M7 straps        0.8%            not given      not given
+M1 to M4               0.8%            not given      not given
+M5 to M9, over macros  1.6%            0.79% or less  0.61% or less
+M1 to M9, at cells     2.4%            2.09%          1.68%
+=====================  ==============  =============  =============
+
+At 1.25 times peak the worst drop is 2.61% on VDD and 2.10% on VSS, against
+the 3% target.
+
 7.4 Test
 --------
 
@@ -597,3 +635,63 @@ their test enable on ``scan_en``. The 32 chains each stay in one clock domain.
 Chains 0 to 30 are on ``clk``, stitched by location after the first global
 placement and balanced to within 5% of each other. Chain 31 carries every
 ``hclk`` flop. No chain ends on a synchroniser's first stage.
+
+7.5 Threshold voltages
+----------------------
+
+Synthesis reads the kit's LVT, RVT and SLVT libraries of the slow corner
+together and picks each cell's threshold voltage by timing. The SLVT share
+must stay at or below 32% of the standard cells.
+
+After the routed repair, every cell is classified by its gate slack and moved
+to a slower threshold voltage where its class allows. The method is that of
+"Dual Voltage Design for Minimum Energy Using Gate Slack" (sections Gate
+Slack, Upper Slack Time and Lower Slack Time), which splits gates into three
+classes by the slack of the longest path through each, and whose Conclusion
+names dual threshold voltages as a further use. Here a cell's slack is the
+worst setup slack at its outputs, in mode ``func`` at the slow corner on the
+extracted routed layout. The reference derives its two bounds from the
+circuit's slack distribution, whereas this flow uses fixed bounds. Clock
+gates and every cell that drives a clock net keep their type, because a
+slower cell in the clock network moves the skew that hold repair was built
+on.
+
+The classes are listed below.
+
+==============  ====================  ======================================
+Class           Worst setup slack     Action
+==============  ====================  ======================================
+Upper           120 ps or more        SLVT or LVT cell moves to RVT
+Possible        30 to 120 ps          SLVT cell moves to LVT
+Lower           under 30 ps           cell keeps its type
+==============  ====================  ======================================
+
+A swap also changes the load and the input slew seen by its neighbours, so
+the layout is timed again after the swap. Each round then takes back every
+swap on a path below its floor and every swap that shares a signal net with a
+cell of that path, for at most eight rounds. The setup floor is 10 ps,
+because sign-off extracts coupling that the flow does not, or the slack
+before the swap less 0.01 ps where that was lower. The hold floor is 0, or
+the hold slack before the swap where that was negative. The stage fails when
+a floor is still missed or when the SLVT share ends above 32%.
+
+On run 12 the swap moved 2,171 cells to RVT and 1,420 to LVT, of 6,351
+candidates. The first timing after the swap read setup -96.7 ps, and three
+rounds took back 2,053 swaps, which left 1,538. On the flow's own
+extraction the worst setup slack went from +8.87 ps to +9.32 ps, and the
+worst hold slack stayed at +5.07 ps.
+
+The shares on the released layout are listed below. They are counted by the
+cell name suffix (``_SL``, ``_L``, ``_R``) in ``build/flow/final.def`` of run
+12, without tap, decap and filler cells and the 26 macros, and
+``build/flow/final.v`` gives the same counts. The synthesised netlist of run
+12 held 947 SLVT (1.3%), 3,006 LVT (4.2%) and 67,446 RVT cells (94.5%).
+
+======  ==========  =========
+Vt      Cells       Share
+======  ==========  =========
+SLVT    3,675       3.3%
+LVT     4,717       4.2%
+RVT     104,604     92.6%
+Total   112,996
+======  ==========  =========
