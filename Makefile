@@ -128,7 +128,7 @@ SIGNOFF_SCRIPTS := check-floorplan check-route check-bumps scan-sim x-check cloc
 
 signoff: $(FLOW)/finish.done liberty
 	@status=0; \
-	signoff run signoff/portrush.toml || status=1; \
+	signoff run signoff/portrush.toml $(SIGNOFF_FLAGS) || status=1; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \

@@ -178,9 +178,9 @@ foreach inst $scan_buffers {
 
 detailed_placement
 estimate_parasitics -placement
-# No wire length limit here: the limit stays with the session and the clock
-# net repair below takes it too, which cut the tree's nets and left port
-# registers 56 ps off the mean (run 17).
+# No wire length limit here: with one, the stage's estimates lost their
+# values on about 1,000 nets (runs 17 and 19), and its timing read up to
+# 250 ps too well.
 repair_design
 detailed_placement
 
@@ -309,6 +309,12 @@ foreach name [dict keys $sram_clocks] {
     }
     puts [format "Clock: %s at %.1f ps, %d levels up" $name [arrival_at $name/clk] $level]
 }
+# Long clock nets are buffered before the window step, which then sees the
+# final nets. Buffered after it, two nets moved the mean arrival by 5 to
+# 13 ps and left port registers 32 to 56 ps off it (runs 17 and 18).
+estimate_parasitics -placement
+repair_clock_nets
+
 # ------------------------------------------------------------------------------
 # Port register window
 # ------------------------------------------------------------------------------
@@ -548,9 +554,6 @@ for {set pass 1} {$pass <= $port_window_passes} {incr pass} {
     if {!$moved} break
 }
 
-estimate_parasitics -placement
-repair_clock_nets
-port_window_status "after clock net repair"
 repair_timing -setup
 port_window_status "after setup repair"
 

@@ -19,6 +19,10 @@ file mkdir $reports
 # layout with a margin before the swap.
 report_worst_slack -max > $reports/eco_before.rpt
 report_worst_slack -min >> $reports/eco_before.rpt
+# The limit repair runs only once a limit is broken, and sign-off reads
+# slews up to 5% above this extraction (run 18: 332 ps for 315 ps, against
+# 320), so the session holds a tighter limit.
+set_max_transition $eco_slew_limit [current_design]
 hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
     $eco_slew_margin $eco_cap_margin
 
@@ -153,6 +157,28 @@ for {set round 1} {$round <= $vt_repair_rounds} {incr round} {
     puts "Vt round $round: $restored swaps taken back"
     if {!$restored} break
 }
+
+# ------------------------------------------------------------------------------
+# Take back swaps that raise slew
+# ------------------------------------------------------------------------------
+set slow_swaps 0
+dict for {name original} $swapped {
+    set inst [$block findInst $name]
+    set worst 0.0
+    foreach term [$inst getITerms] {
+        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+        foreach load [[$term getNet] getITerms] {
+            set slew [get_property [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"] slew_max]
+            if {$slew ne "" && $slew > $worst} { set worst $slew }
+        }
+    }
+    if {$worst > $vt_slew_ceiling} {
+        $inst swapMaster $original
+        dict unset swapped $name
+        incr slow_swaps
+    }
+}
+puts "Vt slew: $slow_swaps swaps taken back over $vt_slew_ceiling ps"
 
 set setup_after [slack_ps max]
 set hold_after  [slack_ps min]

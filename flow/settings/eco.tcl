@@ -16,6 +16,7 @@ set eco_hold_margin   5
 # driving 120 um read 6 ps over.
 set eco_slew_margin   20
 set eco_cap_margin    10
+set eco_slew_limit    288
 
 # ------------------------------------------------------------------------------
 # Gate slack classes, in ps of setup slack at the slow corner
@@ -27,3 +28,9 @@ set vt_lower_slack    30
 set vt_setup_reserve  10
 set vt_slvt_limit     32.0
 set vt_repair_rounds  8
+
+# A swap that leaves a slew above vt_slew_ceiling ps on any pin of its output
+# nets is taken back. The swap slows drivers after the limit repair, and
+# sign-off read a slew of 322 ps where this extraction read 307 (run 18),
+# against the limit of 320 ps.
+set vt_slew_ceiling   288
