@@ -12,7 +12,8 @@ signoff/portrush.toml --record``) and holds the main figures of run 12, the
 last whole run, which ended SIGNOFF PASS and which later runs are compared
 with. The table lists
 every run in order; WNS and TNS are setup at SS, hold is the worst hold slack
-at FF, and overflow is global-route overflow.
+at FF, and overflow is global-route overflow. A run marked trial ran from
+the working tree on the way to the commits that its record names.
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Area (um2)   Record
@@ -47,6 +48,18 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 12   0da8d38   route       -104.93    -1,335      +2.22     0         0      51,899       r08_port_window
 12   0da8d38   eco (Vt)    +9.32      0           +5.07     --        0      --           r08_port_window
 12   270ac8f   sign-off    +5.84      0           +5.26     --        0      22,470       r08_port_window
+13   trial     route       +17.85     0           +3.64     0         0      52,100       r09_routed_estimate
+13   trial     eco (Vt)    +6.57      0           +5.11     --        0      --           r09_routed_estimate
+14   trial     route       +17.85     0           +3.64     0         0      52,100       r09_routed_estimate
+14   trial     eco (Vt)    +10.49     0           +5.22     --        0      --           r09_routed_estimate
+16   trial     route       -8.18      -8.18       -11.18    0         0      51,747       r09_routed_estimate
+16   trial     eco (Vt)    +6.34      0           +5.01     --        0      --           r09_routed_estimate
+17   trial     route       -8.75      -8.75       +0.67     0         0      52,143       r09_routed_estimate
+18   0cc76ba   route       +13.09     0           +2.74     0         0      51,771       r09_routed_estimate
+18   0cc76ba   eco (Vt)    +10.20     0           +5.24     --        0      --           r09_routed_estimate
+19   trial     route       -2.81      -6.44       --        0         0      --           r09_routed_estimate
+20   trial     route       +27.18     0           +5.11     0         0      51,773       r09_routed_estimate
+20   trial     eco (Vt)    +10.26     0           +5.07     --        0      --           r09_routed_estimate
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.

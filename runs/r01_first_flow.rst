@@ -2,9 +2,9 @@
 .. r01_first_flow.rst : first full-size run from RTL to GDS
 .. ===========================================================================
 
-=========================================
+==========================================
 Run 1: first full-size run from RTL to GDS
-=========================================
+==========================================
 
 1. Setting
 ==========

@@ -2,9 +2,9 @@
 .. r02_signoff_first.rst : first sign-off run on the routed layout
 .. ===========================================================================
 
-=============================================
+==============================================
 Run 2: first sign-off run on the routed layout
-=============================================
+==============================================
 
 1. Setting
 ==========
