@@ -40,7 +40,7 @@ eco_shift_inputs := $(FLOW)/route.hash $(SETUP) flow/settings/eco.tcl flow/eco_s
 eco_inputs       := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/eco.tcl flow/eco.tcl scripts/vt_share.tcl
 finish_inputs    := $(FLOW)/eco.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
-.PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan check-route test-checks picture clean FORCE
+.PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan check-route test-checks picture layout-picture clean FORCE
 .PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci assertions clock-report
 .SECONDARY:
 
@@ -142,6 +142,13 @@ PICTURE_STAGE ?= place
 picture: $(FLOW)/$(PICTURE_STAGE).done
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/$(PICTURE_STAGE).def PICTURE_PNG=$(FLOW)/$(PICTURE_STAGE).png \
 		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
+
+# The README's picture: the final layout without routed wires and fill, so
+# that the macro band, the pin edges and the placement show, at 1,200 pixels
+layout-picture: $(FLOW)/finish.done
+	QT_QPA_PLATFORM=offscreen PICTURE_WIRES=0 PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$(FLOW)/final.png \
+		openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/picture.log 2>&1
+	convert $(FLOW)/final.png -resize 1200x -colors 96 $(FLOW)/layout.png
 
 clean:
 	rm -rf $(FLOW)

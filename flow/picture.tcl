@@ -21,4 +21,18 @@ if {![info exists ::env(PICTURE_GRID)] || !$::env(PICTURE_GRID)} {
         }
     }
 }
+# Routed signal wires and fill hide the placement, so they can be dropped too
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
 save_image -resolution 0.25 $::env(PICTURE_PNG)
