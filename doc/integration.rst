@@ -103,7 +103,10 @@ hides no miss. A view of the wrong corner moves the figures by far more,
 for example 260 ps on the late clock-to-output of ``dep0_window[5]``
 between SS and FF.
 
-The views of run 12's layout passed every comparison. The largest
+The views of run 12's layout passed every comparison. On run 21's layout,
+the released one, the slow corner's hold requirement at ``ahb_hwdata[26]``
+read 32.8 ps more demanding than the block, over the tolerance, and that
+item is listed as open (section 8). The largest run 12
 differences at the 4,464 timed ports (17,856 figures a corner) are listed
 below.
 
@@ -121,7 +124,7 @@ FF      14.95 ps, ``ahb_hwdata[26]`` setup, fall        2.23 ps, ``ing1_window[2
 The chip carries four blocks, one for each pipeline, and each sits between
 its pipeline's ingress stage (north) and deparser (south). The die of each
 is 486.000 x 166.320 um (80,831.5 um2), the outline frozen with the RTL, and
-run 12 signed off within it.
+run 21's layout fits it.
 
 Lane 0 takes the west half of both long edges and lane 1 the east half. Each
 lane's window pins run with byte 0 nearest the centre line, and each output
@@ -150,16 +153,16 @@ domain is in reset.
 The port budgets of section 4 count from the mean clock arrival at the
 block's registers. The chip therefore balances its clock tree to each
 block's ``clk`` and ``hclk`` pins with that mean as the block's insertion
-delay. The means of run 12's sign-off are listed below, with the window that
+delay. The means of run 21's sign-off (the released layout) are listed below, with the window that
 the port registers hold to them, which is the largest distance of any
 register on a port path from the mean.
 
 ======  ===============  =================  ================  ==================
 Corner  clk mean (ps)    clk window (ps)    hclk mean (ps)    hclk window (ps)
 ======  ===============  =================  ================  ==================
-SS      318.1            21.1               178.1             14.5
-TT      245.9            18.6               140.3             12.1
-FF      206.8            20.1               119.8             10.5
+SS      315.3            33.2               237.6             4.1
+TT      243.9            31.3               185.1             3.3
+FF      205.5            30.6               157.3             2.7
 ======  ===============  =================  ================  ==================
 
 The window's limit is 5% of the period, which is 35.7 ps for ``clk`` and
@@ -197,8 +200,9 @@ mode. Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output drives
 hold uncertainty 8 ps, and the derate is 5% early and late.
 
 On run 12's sign-off the input paths met the 285 ps budget with 5.8 ps to
-spare at SS (``ing1_valid`` to a lane 1 input register), so a neighbour
-cannot run past its budget. Output setup slack was +74.0 ps at SS and
+spare at SS (``ing1_valid`` to a lane 1 input register), and on run 21 the
+worst setup slack of the block was 10.5 ps, so a neighbour cannot run past
+its budget. Output setup slack was +74.0 ps at SS and
 output hold slack +47.1 ps at FF.
 
 The scan shift budgets are listed below. Both clocks have a period of 10 ns.
@@ -273,15 +277,15 @@ A transfer that receives ERROR changes nothing, so software repeats it.
 ========
 
 The supply is 0.70 V. At peak load, the sustained run of minimum-size
-packets on both lanes, one block draws 253.4 mW at TT on run 12's sign-off,
-about 0.36 A, and four blocks about 1.45 A. These are estimates, because the
+packets on both lanes, one block draws 256.0 mW at TT on run 21's sign-off,
+about 0.37 A, and four blocks about 1.45 A. These are estimates, because the
 macros count at the specification's 2.0 and 3.0 mW and their timing views
 are typical only.
 
 The block's share of the chip's static drop is 2.4% at peak (16.8 mV), the
 specification's 3% at 1.25 times peak, counted from the bumps to the cells
-with the bumps as ideal sources. On run 12 the drop was 2.09% (14.6 mV) on
-VDD and 1.68% (11.8 mV) on VSS, both estimates. Drops add across levels, so
+with the bumps as ideal sources. On run 21 the drop was 1.75% on VDD and
+1.81% (12.7 mV) on VSS, both estimates. Drops add across levels, so
 the chip's own drop from its supply to each bump must fit in what the chip's
 budget leaves after the block's 2.4%.
 
@@ -309,7 +313,7 @@ checkerboard must then be offset by one pitch at that block.
 
 The 32 chains shift on the rising edge of their clock with ``scan_en`` and
 ``test_mode`` at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
-chains of run 12's netlist are listed below, and the project's shift
+chains of run 21's netlist are listed below, and the project's shift
 simulation passed a pattern through each of them.
 
 =========  =====  ================
@@ -329,8 +333,12 @@ directly.
 8. Open items
 =============
 
-Run 12 signed off with nothing listed as pending. The points below are open
-for the chip.
+The released layout of run 21 is not signed off. Two items are listed in
+``signoff/pending``: a slew of 336 ps against 320 ps at one scan enable
+buffer in lane 0, and the slow Liberty view's hold requirement at
+``ahb_hwdata[26]``, 32.8 ps more demanding than the block. Neither moves a
+functional path, and the scan enable tree is constant in both modes. The
+points below are also open for the chip.
 
 - The bump map is centred on the die, because the block's place on the
   chip's bump grid was not known. A chip grid that cannot meet it needs a
@@ -371,4 +379,4 @@ Target              Builds
 ==================  ===============================================================
 
 ``make signoff`` needs about 36 GB of memory, and its sign-off part took
-4,864 s on run 12.
+72 minutes on run 21.

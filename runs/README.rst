@@ -8,9 +8,9 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 12, the
-last whole run, which ended SIGNOFF PASS and which later runs are compared
-with. The table lists
+signoff/portrush.toml --record``) and holds the main figures of run 21, the
+release run, which ended SIGNOFF FAIL on one slew item (run 12, the last
+SIGNOFF PASS, is recorded in r08_port_window). The table lists
 every run in order; WNS and TNS are setup at SS, hold is the worst hold slack
 at FF, and overflow is global-route overflow. A run marked trial ran from
 the working tree on the way to the commits that its record names.
@@ -60,6 +60,9 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 19   trial     route       -2.81      -6.44       --        0         0      --           r09_routed_estimate
 20   trial     route       +27.18     0           +5.11     0         0      51,773       r09_routed_estimate
 20   trial     eco (Vt)    +10.26     0           +5.07     --        0      --           r09_routed_estimate
+21   5078bf7   route       +27.18     0           +5.11     0         0      --           r11_release
+21   5078bf7   eco (Vt)    +10.26     0           +5.07     --        0      --           r11_release
+21   5078bf7   sign-off    +10.50     0           +2.08     --        0      22,240       r11_release
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
