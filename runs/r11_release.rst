@@ -97,3 +97,17 @@ table writes            hold   212.1   192.7    -10.7      23.3
 registers within clk    setup  334.2   275.9    14.7       10.3
 registers within clk    hold   215.3   258.6    -15.8      5.1
 ======================  =====  ======  =======  =========  =====
+
+5. After the release
+====================
+
+Run 22 tried the fix of the slew miss from the working tree: the scan enable
+tree's nets above the leaves were held to 150 um of span. Sign-off's
+electrical check then passed, with nothing left under the pending slew row.
+Its slack check found one hold miss at FF, -0.27 ps on a scan path
+(``u_lane1.u_stage12.stored[803]`` to ``stored[805]``, SI). The shift-mode
+hold repair pads only the ends that miss in the flow's own timing, and this
+end met there by less than sign-off's extra pessimism. Run 22's clock check
+and the rest of sign-off were not run, and the change was not committed, so
+the release stays as run 21 built it. The next step is a shift-mode repair
+that pads the ends under its margin while it still holds every cell.
