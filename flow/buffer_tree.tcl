@@ -24,8 +24,9 @@ proc split_by_place {items limit {span 0}} {
 # Pins are {iterm x y} on one net. Each group of the nearest fanouts pins gets
 # a buffer at its centre, level by level, until the driver sees at most the
 # last fanout in the list. Groups of the first level span at most leaf_span
-# um, width plus height. Returns the buffers.
-proc buffer_tree {pins fanouts cells name {leaf_span 0}} {
+# um, width plus height, and those above at most upper_span um. Returns the
+# buffers.
+proc buffer_tree {pins fanouts cells name {leaf_span 0} {upper_span 0}} {
     set block [ord::get_db_block]
     set buffers {}
     set level 0
@@ -33,8 +34,11 @@ proc buffer_tree {pins fanouts cells name {leaf_span 0}} {
         set fanout [lindex $fanouts [expr {min($level, [llength $fanouts] - 1)}]]
         set cell   [lindex $cells [expr {min($level, [llength $cells] - 1)}]]
         set inputs {}
-        set span [expr {$level == 0 ? round($leaf_span * [[ord::get_db_block] getDbUnitsPerMicron]) : 0}]
-        foreach group [split_by_place $pins $fanout $span] {
+        set span [expr {round(($level == 0 ? $leaf_span : $upper_span) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        set groups [split_by_place $pins $fanout $span]
+        # Pins too far apart for any group are left to the level above
+        if {$level > 0 && [llength $groups] == [llength $pins]} break
+        foreach group $groups {
             set sum_x 0.0
             set sum_y 0.0
             set loads {}

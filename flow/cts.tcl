@@ -166,7 +166,7 @@ if {[llength $scan_sinks] < $scan_flops} {
     error "scan_en reaches [llength $scan_sinks] pins directly, fewer than the $scan_flops scan flops"
 }
 set scan_buffers [buffer_tree $scan_sinks $scan_enable_fanouts $scan_enable_buffers scan_enable \
-                      $scan_enable_leaf_span]
+                      $scan_enable_leaf_span $scan_enable_upper_span]
 puts "Scan enable: [llength $scan_buffers] buffers over [llength $scan_sinks] pins"
 
 # No timed mode sees a transition on these nets, so every later repair would

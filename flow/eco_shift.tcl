@@ -33,6 +33,27 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+
+# Scan input ends first, to a wider margin. Sign-off read run 22's worst
+# scan path 6.3 ps later at capture than the flow did, past the 5 ps margin,
+# and a scan path keeps hundreds of ps of setup slack in both modes, so the
+# wider margin costs only hold cells. The repair cannot pick ends, so for
+# this call alone every other hold check is taken out of timing; the
+# exceptions are taken back before the repair of all ends that follows.
+# They live in this session alone; the reports below and sign-off read the
+# shift constraints whole.
+set other_ends {}
+foreach pin [all_registers -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+        lappend other_ends $pin
+    }
+}
+set_false_path -hold -to $other_ends
+set_false_path -hold -to [all_outputs]
+hook_shift_hold_repair $platform/rcx_patterns.rules $eco_scan_hold_margin
+unset_path_exceptions -hold -to $other_ends
+unset_path_exceptions -hold -to [all_outputs]
+
 hook_shift_hold_repair $platform/rcx_patterns.rules $eco_hold_margin
 foreach inst $held {
     $inst setDoNotTouch 0

@@ -27,6 +27,10 @@ set scan_enable_buffers  {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t
 # over 200 um and broke the slew limit; leaf groups span at most this (um)
 set scan_enable_leaf_span 60
 
+# Above the leaves a net spans at most this (um): a repair buffer on a top
+# net still drove 211 um and read 336 ps of slew at sign-off (run 21)
+set scan_enable_upper_span 150
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -11,6 +11,10 @@
 set eco_setup_margin  5
 set eco_hold_margin   5
 
+# Scan inputs in shift mode get a wider hold margin (ps): on run 22 sign-off
+# read one scan path 5.3 ps worse than the flow, which missed by 0.27 ps.
+set eco_scan_hold_margin 15
+
 # Slew and capacitance margins in percent. At 0 the reset bypass net read
 # 4.5 ps over the 320 ps slew limit at sign-off, and at 10 a repair buffer
 # driving 120 um read 6 ps over.
