@@ -397,7 +397,7 @@ $(HANDOFF_SDC)/portrush_func.sdc: $(HANDOFF)/views.done
 	grep -q '^source $(HANDOFF_SDC)/portrush_common.sdc' $@
 
 # One session a corner, with only that corner's libraries read
-$(HANDOFF)/portrush_%.lib: $(HANDOFF_SDC)/portrush_func.sdc flow/handoff_timing.tcl
+$(HANDOFF)/portrush_%.lib: $(HANDOFF_SDC)/portrush_func.sdc flow/handoff_timing.tcl $(wildcard tools/view_hooks.tcl)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* FLOW_SDC=$(HANDOFF_SDC)/portrush_func.sdc \
 		$(call layout,flow/handoff_timing.tcl,$(HANDOFF)/timing_$*.log)
 

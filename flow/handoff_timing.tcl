@@ -42,4 +42,10 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
+# The model is timed as sign-off times the block, so the tool's own delay
+# options that sign-off lacks are turned off here
+if {[file exists tools/view_hooks.tcl]} {
+    source tools/view_hooks.tcl
+    hook_view_timing
+}
 write_timing_model -library_name portrush_$corner $handoff/portrush_$corner.lib
