@@ -57,10 +57,12 @@ The views fall short of a production hand-off in the ways below.
 - The timing views' delay arcs carry no OCV derate, while their setup and
   hold values carry the block's 5%. A top must therefore apply its own 5%
   derate to the block's arcs, as the check in section 1.2 does.
-- The layout tool writes the timing views with its own timer, which times
-  some AO331 and AO332 cells slower than the open timer, OpenSTA (by 9 to
-  23 ps on the two paths examined). Some setup and hold values are therefore
-  pessimistic, by up to 26.8 ps at SS (``ahb_hwdata[26]``, run 12).
+- The timing views time the inputs of a gate that carry one signal one at
+  a time, as sign-off does. Where one signal drives two inputs of a gate,
+  the gate switches faster than its table gives (28.1 ps faster at one
+  AO332 in the hold path of ``ahb_hwdata[26]`` at SS, run 21), so a top
+  that models such inputs as switching together reads some early paths
+  shorter than the views give.
 - The timing views leave out path exceptions written with ``-through`` or
   ``-to``, and give ``rst_n`` a setup value against ``clk``, where the block
   bounds it by a maximum delay that ignores clock latency.
@@ -97,25 +99,24 @@ A timing view passes when it is at most 3 ps less demanding than the block
 and at most 30 ps more demanding. The 3 ps cover the view's tables, which
 give each value at a few input slews and loads and interpolate between them
 (up to 2.2 ps on run 12). An error in that direction would hide a miss at
-the top, so it is held to that size. The 30 ps cover the layout tool's
-slower timing of AO331 and AO332 cells, which costs the top margin but
-hides no miss. A view of the wrong corner moves the figures by far more,
+the top, so it is held to that size. An error of the other sign costs the
+top margin but hides no miss, so it may reach 30 ps. A view of the wrong corner moves the figures by far more,
 for example 260 ps on the late clock-to-output of ``dep0_window[5]``
 between SS and FF.
 
-The views of run 12's layout passed every comparison. On run 21's layout,
-the released one, the slow corner's hold requirement at ``ahb_hwdata[26]``
-read 32.8 ps more demanding than the block, over the tolerance, and that
-item is listed as open (section 8). The largest run 12
+The views of run 24's layout, the released one, passed every comparison.
+Run 21's slow view had failed it, with the hold requirement at
+``ahb_hwdata[26]`` 32.8 ps more demanding than the block, because the layout
+tool then timed joint gate inputs as switching together. The largest run 24
 differences at the 4,464 timed ports (17,856 figures a corner) are listed
 below.
 
 ======  ==============================================  ===============================================
 Corner  View more demanding                             View less demanding
 ======  ==============================================  ===============================================
-SS      26.78 ps, ``ahb_hwdata[26]`` setup, fall        1.82 ps, ``ing0_window[4]`` hold, rise
-TT      17.78 ps, ``ahb_hwdata[26]`` setup, fall        2.06 ps, ``ing0_window[4]`` hold, fall
-FF      14.95 ps, ``ahb_hwdata[26]`` setup, fall        2.23 ps, ``ing1_window[2]`` hold, fall
+SS      1.37 ps, ``ahb_haddr[2]`` setup, fall           1.79 ps, ``dep0_valid`` early, rise
+TT      1.13 ps, ``ahb_haddr[3]`` setup, fall           1.32 ps, ``dep0_valid`` early, fall
+FF      1.11 ps, ``ahb_haddr[2]`` setup, fall           0.81 ps, ``ahb_haddr[2]`` hold, fall
 ======  ==============================================  ===============================================
 
 2. Placement and pins
@@ -124,7 +125,7 @@ FF      14.95 ps, ``ahb_hwdata[26]`` setup, fall        2.23 ps, ``ing1_window[2
 The chip carries four blocks, one for each pipeline, and each sits between
 its pipeline's ingress stage (north) and deparser (south). The die of each
 is 486.000 x 166.320 um (80,831.5 um2), the outline frozen with the RTL, and
-run 21's layout fits it.
+run 24's layout fits it.
 
 Lane 0 takes the west half of both long edges and lane 1 the east half. Each
 lane's window pins run with byte 0 nearest the centre line, and each output
@@ -153,22 +154,22 @@ domain is in reset.
 The port budgets of section 4 count from the mean clock arrival at the
 block's registers. The chip therefore balances its clock tree to each
 block's ``clk`` and ``hclk`` pins with that mean as the block's insertion
-delay. The means of run 21's sign-off (the released layout) are listed below, with the window that
+delay. The means of run 24's sign-off (the released layout) are listed below, with the window that
 the port registers hold to them, which is the largest distance of any
 register on a port path from the mean.
 
 ======  ===============  =================  ================  ==================
 Corner  clk mean (ps)    clk window (ps)    hclk mean (ps)    hclk window (ps)
 ======  ===============  =================  ================  ==================
-SS      315.3            33.2               237.6             4.1
-TT      243.9            31.3               185.1             3.3
-FF      205.5            30.6               157.3             2.7
+SS      369.8            31.1               246.7             3.7
+TT      283.9            25.1               190.5             2.3
+FF      237.6            21.9               160.0             2.7
 ======  ===============  =================  ================  ==================
 
 The window's limit is 5% of the period, which is 35.7 ps for ``clk`` and
 100 ps for ``hclk`` in mode ``func``, and 500 ps for both in mode ``shift``.
 In ``func`` the windows cover 6,579 ``clk`` and 206 ``hclk`` port registers.
-In ``shift`` the means are the same, and the ``clk`` window is 32.4 ps (SS)
+In ``shift`` the means are the same, and the ``clk`` window is 44.5 ps (SS)
 over 6,716 registers.
 
 4. Port budgets
@@ -200,10 +201,10 @@ mode. Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output drives
 hold uncertainty 8 ps, and the derate is 5% early and late.
 
 On run 12's sign-off the input paths met the 285 ps budget with 5.8 ps to
-spare at SS (``ing1_valid`` to a lane 1 input register), and on run 21 the
-worst setup slack of the block was 10.5 ps, so a neighbour cannot run past
-its budget. Output setup slack was +74.0 ps at SS and
-output hold slack +47.1 ps at FF.
+spare at SS (``ing1_valid`` to a lane 1 input register), and on run 24 the
+worst setup slack of the block was 12.7 ps, so a neighbour cannot run past
+its budget. Output setup slack was +52.9 ps at SS and output hold slack
++50.6 ps at FF.
 
 The scan shift budgets are listed below. Both clocks have a period of 10 ns.
 
@@ -277,15 +278,15 @@ A transfer that receives ERROR changes nothing, so software repeats it.
 ========
 
 The supply is 0.70 V. At peak load, the sustained run of minimum-size
-packets on both lanes, one block draws 256.0 mW at TT on run 21's sign-off,
-about 0.37 A, and four blocks about 1.45 A. These are estimates, because the
+packets on both lanes, one block draws 254.0 mW at TT on run 24's sign-off,
+about 0.36 A, and four blocks about 1.45 A. These are estimates, because the
 macros count at the specification's 2.0 and 3.0 mW and their timing views
 are typical only.
 
 The block's share of the chip's static drop is 2.4% at peak (16.8 mV), the
 specification's 3% at 1.25 times peak, counted from the bumps to the cells
-with the bumps as ideal sources. On run 21 the drop was 1.75% on VDD and
-1.81% (12.7 mV) on VSS, both estimates. Drops add across levels, so
+with the bumps as ideal sources. On run 24 the drop was 1.73% (12.1 mV) on
+VDD and 1.55% on VSS, both estimates. Drops add across levels, so
 the chip's own drop from its supply to each bump must fit in what the chip's
 budget leaves after the block's 2.4%.
 
@@ -313,7 +314,7 @@ checkerboard must then be offset by one pitch at that block.
 
 The 32 chains shift on the rising edge of their clock with ``scan_en`` and
 ``test_mode`` at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
-chains of run 21's netlist are listed below, and the project's shift
+chains of run 24's netlist are listed below, and the project's shift
 simulation passed a pattern through each of them.
 
 =========  =====  ================
@@ -333,12 +334,8 @@ directly.
 8. Open items
 =============
 
-The released layout of run 21 is not signed off. Two items are listed in
-``signoff/pending``: a slew of 336 ps against 320 ps at one scan enable
-buffer in lane 0, and the slow Liberty view's hold requirement at
-``ahb_hwdata[26]``, 32.8 ps more demanding than the block. Neither moves a
-functional path, and the scan enable tree is constant in both modes. The
-points below are also open for the chip.
+The released layout of run 24 is signed off, and ``signoff/pending`` is
+empty. The points below are open for the chip.
 
 - The bump map is centred on the die, because the block's place on the
   chip's bump grid was not known. A chip grid that cannot meet it needs a
@@ -379,4 +376,4 @@ Target              Builds
 ==================  ===============================================================
 
 ``make signoff`` needs about 36 GB of memory, and its sign-off part took
-72 minutes on run 21.
+78 minutes on run 24.

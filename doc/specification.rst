@@ -675,23 +675,23 @@ before the swap less 0.01 ps where that was lower. The hold floor is 0, or
 the hold slack before the swap where that was negative. The stage fails when
 a floor is still missed or when the SLVT share ends above 32%.
 
-On run 12 the swap moved 2,171 cells to RVT and 1,420 to LVT, of 6,351
-candidates. The first timing after the swap read setup -96.7 ps, and three
-rounds took back 2,053 swaps, which left 1,538. On the flow's own
-extraction the worst setup slack went from +8.87 ps to +9.32 ps, and the
-worst hold slack stayed at +5.07 ps.
+On run 24, the released layout, the swap moved 3,769 cells to RVT and 2,249
+to LVT, of 7,925 candidates. The first timing after the swap read setup
+-135.1 ps. Two rounds took back 3,193 swaps and the slew ceiling two more,
+which left 2,823. On the flow's own extraction the worst setup slack
+went from +36.31 ps to +10.46 ps, and the worst hold slack stayed at
++5.10 ps.
 
 The shares on the released layout are listed below. They are counted by the
 cell name suffix (``_SL``, ``_L``, ``_R``) in ``build/flow/final.def`` of run
-12, without tap, decap and filler cells and the 26 macros, and
-``build/flow/final.v`` gives the same counts. The synthesised netlist of run
-12 held 947 SLVT (1.3%), 3,006 LVT (4.2%) and 67,446 RVT cells (94.5%).
+24, without tap, decap and filler cells and the 26 macros. The synthesised
+netlist held 947 SLVT (1.3%), 3,006 LVT (4.2%) and 67,446 RVT cells (94.5%).
 
 ======  ==========  =========
 Vt      Cells       Share
 ======  ==========  =========
-SLVT    3,675       3.3%
-LVT     4,717       4.2%
-RVT     104,604     92.6%
-Total   112,996
+SLVT    4,574       4.0%
+LVT     4,423       3.9%
+RVT     104,211     92.1%
+Total   113,208
 ======  ==========  =========

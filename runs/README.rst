@@ -8,12 +8,14 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 21, the
-release run, which ended SIGNOFF FAIL on one slew item (run 12, the last
-SIGNOFF PASS, is recorded in r08_port_window). The table lists
-every run in order; WNS and TNS are setup at SS, hold is the worst hold slack
-at FF, and overflow is global-route overflow. A run marked trial ran from
-the working tree on the way to the commits that its record names.
+signoff/portrush.toml --record``) and holds the main figures of run 24, the
+release run of 1.1, which ended SIGNOFF PASS (run 21, release 1.0, ended
+SIGNOFF FAIL on one slew item and is recorded in r11_release). The table
+lists every run in order. WNS and TNS are setup at SS, hold is the worst
+hold slack at FF (at a flow stage, in the flow's own timing), and overflow
+is global-route overflow. A run marked trial ran from the working tree on
+the way to the commits that its record names. The sign-off rows of runs 22
+and 23 come from the slack and electrical checks alone.
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Area (um2)   Record
@@ -63,6 +65,14 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Are
 21   5078bf7   route       +27.18     0           +5.11     0         0      --           r11_release
 21   5078bf7   eco (Vt)    +10.26     0           +5.07     --        0      --           r11_release
 21   5078bf7   sign-off    +10.50     0           +2.08     --        0      22,240       r11_release
+22   trial     route       +21.15     0           -0.49     0         0      51,794       r12_release_1_1
+22   trial     eco (Vt)    +10.74     0           +5.06     --        0      --           r12_release_1_1
+22   trial     sign-off    +11.82     0           -0.27     --        --     --           r12_release_1_1
+23   trial     eco (Vt)    +10.46     0           +5.10     --        0      --           r12_release_1_1
+23   trial     sign-off    +12.68     0           +2.40     --        --     --           r12_release_1_1
+24   20d1e9e   route       +21.15     0           -0.49     0         0      51,794       r12_release_1_1
+24   20d1e9e   eco (Vt)    +10.46     0           +5.10     --        0      --           r12_release_1_1
+24   20d1e9e   sign-off    +12.68     0           +2.40     --        0      22,398       r12_release_1_1
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
