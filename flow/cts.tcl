@@ -6,6 +6,9 @@
 source flow/setup.tcl
 source flow/path_classes.tcl
 source flow/buffer_tree.tcl
+source flow/scan.tcl
+source flow/scan_clock.tcl
+source flow/clock_tree.tcl
 load_stage place
 set block [ord::get_db_block]
 
@@ -35,7 +38,9 @@ foreach inst [$block getInsts] {
 # at the root, and their 5% derates and the builder's imbalance cost hold
 # buffers on every QN to D wire. Each gate is copied into every region of
 # about gate_region_size registers where it has registers, so that the
-# stages of one region part only at the tree's leaves.
+# stages of one region part only at the tree's leaves, and again where its
+# registers there are more than gate_copy_limit, so that it needs no buffer
+# behind it.
 set gated {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -52,7 +57,13 @@ foreach region [split_by_place $gated $gate_region_size] {
     foreach sink $region {
         dict lappend members [lindex $sink 3] $sink
     }
+    set parts {}
     dict for {gate group} $members {
+        foreach part [split_by_place $group $gate_copy_limit] {
+            lappend parts $gate $part
+        }
+    }
+    foreach {gate group} $parts {
         set sum_x 0.0
         set sum_y 0.0
         foreach sink $group {
@@ -92,7 +103,9 @@ puts "Clock gates: [dict size $copies] copied into [expr {[dict size $copies] + 
 # ------------------------------------------------------------------------------
 # The copies of one gate share its enable, which now reaches across the
 # lane. A tree of buffers, each driving the nearest enable_fanout pins, keeps
-# the enable ahead of the gates' clock.
+# the enable ahead of the gates' clock. Above those the buffers drive two
+# each: with up to 4,400 registers a gate has up to 180 copies, and a top
+# net of four loads across both strips read 587 ps of slew (run 28).
 set enables {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -122,7 +135,7 @@ proc net_span {net} {
 set enable_buffers 0
 set enable_roots 0
 dict for {name pins} $enables {
-    set buffers [buffer_tree $pins [list $enable_fanout] [list $enable_buffer] enable_fanout]
+    set buffers [buffer_tree $pins [list $enable_fanout 2] [list $enable_buffer] enable_fanout]
     set net [$block findNet $name]
     set driver ""
     foreach pin [$net getITerms] {
@@ -187,19 +200,30 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Tree
 # ------------------------------------------------------------------------------
-# The tree and the port window step below were built and tuned on the clock
-# layer's own values. With the extraction rules in force the tree came out
-# unbalanced (run 15: port registers up to 115 ps off the mean, where the
-# window allows 20), so this stage times on the layer values from here on.
+# The tree builder joined far cells in twos, so that a register sat 13 cells
+# below the port and the mean arrival was 370 ps at the slow corner (run 24).
+# The tree is built here instead over tiles of the core: every branch has
+# the same depth, the wires of one level are equally long, and each clock
+# gate copy drives its registers itself. A register is then 7 cells below
+# the port.
+#
+# The port window step below was tuned on the clock layer's own values. With
+# the extraction rules in force the tree came out unbalanced (run 15: port
+# registers up to 115 ps off the mean, where the window allows 20), so this
+# stage times on the layer values from here on.
 set_dont_use $gate_dont_use
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$hook_cts_options
+size_clock_gates
+build_tile_tree clk
+build_tile_tree hclk
+route_upper_clock_nets {clk hclk}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ------------------------------------------------------------------------------
 # Each macro gets a buffer of its own, fed sram_clock_lift levels above the
-# leaf buffer nearest its clock pin. A macro clock pin of 25 fF hung straight
+# leaf buffer nearest its clock pin (a leaf drives clock gates or registers). A macro clock pin of 25 fF hung straight
 # on a leaf slowed the leaf's registers and clocked the macro 230 ps late. The
 # read stage is the longest, so the macros are clocked a level early, which
 # the hold slack of their inputs allows.
@@ -215,7 +239,7 @@ proc leaf_buffers {net} {
             set output [[$inst findITerm Y] getNet]
             set registers 0
             foreach load [$output getITerms] {
-                if {[string match SDFH* [[[$load getInst] getMaster] getName]]} { set registers 1 }
+                if {[regexp {^(SDFH|ICG)} [[[$load getInst] getMaster] getName]]} { set registers 1 }
             }
             if {$registers} {
                 lappend leaves $inst
@@ -266,6 +290,18 @@ global_connect
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Scan chains by clock net
+# ------------------------------------------------------------------------------
+# Placement stitched the chains before the tree was known, so a chain passed
+# from one leaf net to another every few flops, and each such link took hold
+# cells at this stage and again in shift mode (run 24: 7,240 here, most of
+# them on scan inputs). The chains are stitched again along the leaf nets.
+restitch_by_clock $scan_chains
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Constraints behind the tree and repair
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
@@ -309,11 +345,10 @@ foreach name [dict keys $sram_clocks] {
     }
     puts [format "Clock: %s at %.1f ps, %d levels up" $name [arrival_at $name/clk] $level]
 }
-# Long clock nets are buffered before the window step, which then sees the
-# final nets. Buffered after it, two nets moved the mean arrival by 5 to
-# 13 ps and left port registers 32 to 56 ps off it (runs 17 and 18).
+# The tile tree's upper nets are long by design and equal within a level.
+# Clock net repair is left out: it buffered one side of the root's net and
+# put a level into half of the tree.
 estimate_parasitics -placement
-repair_clock_nets
 
 # ------------------------------------------------------------------------------
 # Port register window
@@ -593,6 +628,23 @@ for {set step 0} {$step < [llength $input_delay_cells]} {incr step} {
     puts "Inputs: $sized port buffers one delay cell up"
     if {!$sized} break
 }
+
+# Sign-off wants a buffer at every port that switches. The routed repair of
+# run 31 rebuilt dep0_ready's buffer and hold cell into its logic, so the
+# port buffers are kept from here on.
+set kept 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "Ports: $kept port buffers kept"
 
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

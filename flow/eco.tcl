@@ -53,7 +53,8 @@ puts [format "Vt before: setup %.2f ps, hold %.2f ps" $setup_before $hold_before
 # Gate slack
 # ------------------------------------------------------------------------------
 # The clock network keeps its cells, because a slower buffer or gate there
-# moves the skew that hold repair was built on.
+# moves the skew that hold repair was built on. The kept port buffers keep
+# theirs too.
 proc vt_master {master vt} {
     regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$vt" name
     set found [[ord::get_db] findMaster $name]
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
         if {[$net getSigType] eq "CLOCK"} { set clock 1 }
         lappend outputs $pin
     }
-    if {$clock || ![llength $outputs] || [string match ICG* [$master getName]]} continue
+    if {$clock || ![llength $outputs] || [string match ICG* [$master getName]] || [$inst isDoNotTouch]} continue
     set slack 1e30
     foreach pin $outputs {
         set value [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] slack_max]

@@ -8,6 +8,9 @@ source flow/path_classes.tcl
 source flow/scan.tcl
 load_stage floorplan
 
+# Repairs from here on trade the slack beyond their target for power
+hook_spend_slack
+
 # scan_en gets its own tree once the clock gates are copied, so no step
 # before may buffer it
 set_dont_touch [get_nets scan_en]
@@ -21,7 +24,7 @@ stitch_scan_chains $scan_chains
 # ------------------------------------------------------------------------------
 # Timing-driven placement
 # ------------------------------------------------------------------------------
-global_placement -incremental -timing_driven -density $place_density {*}$hook_place_options
+global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density {*}$hook_place_options
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -135,6 +135,21 @@ proc pair_synchronisers {chains} {
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
+# Each flop's scan input joins the net before it; returns the last flop's net
+proc link_chain {source chain} {
+    set block [ord::get_db_block]
+    foreach flop $chain {
+        [$flop findITerm SI] connect $source
+        set output [$flop findITerm QN]
+        set source [$output getNet]
+        if {$source eq "NULL"} {
+            set source [odb::dbNet_create $block "scan_link_[$flop getId]"]
+            $output connect $source
+        }
+    }
+    return $source
+}
+
 # Chains 0 to count-2 take the clk flops in columns of equal count from west
 # to east, and the last chain takes every hclk flop.
 proc stitch_scan_chains {count} {
@@ -163,16 +178,7 @@ proc stitch_scan_chains {count} {
 
     set index 0
     foreach chain $chains {
-        set source [[$block findBTerm "scan_in\[$index\]"] getNet]
-        foreach flop $chain {
-            [$flop findITerm SI] connect $source
-            set output [$flop findITerm QN]
-            set source [$output getNet]
-            if {$source eq "NULL"} {
-                set source [odb::dbNet_create $block "scan_link_[$flop getId]"]
-                $output connect $source
-            }
-        }
+        set source [link_chain [[$block findBTerm "scan_in\[$index\]"] getNet] $chain]
 
         # scan_out was tied low until now
         set port [$block findBTerm "scan_out\[$index\]"]

@@ -9,7 +9,7 @@ foreach settings {common floorplan place cts route eco finish} {
 
 # Options that only the layout tool in use knows stay with its own files
 set hook_place_options {}
-set hook_cts_options {}
+proc hook_spend_slack {} {}
 if {[file exists tools/hooks.tcl]} {
     source tools/hooks.tcl
 }

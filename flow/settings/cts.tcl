@@ -10,7 +10,7 @@
 # and each clock gate gets one copy in every region where it has registers.
 # An enable net spanning more than enable_root_span um gets a root buffer.
 set gate_region_size     200
-set enable_fanout        6
+set enable_fanout        8
 set enable_buffer        BUFx6f_ASAP7_75t_L
 set enable_root_buffer   BUFx12f_ASAP7_75t_L
 set enable_root_span     50
@@ -20,8 +20,8 @@ set enable_root_span     50
 # ------------------------------------------------------------------------------
 # Fanout and cell of each level from the scan flops up; the port drives at
 # most the last fanout. An SE pin is about 1 fF.
-set scan_enable_fanouts  {24 12 8}
-set scan_enable_buffers  {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_enable_fanouts  {32 12 8}
+set scan_enable_buffers  {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Where SE pins are sparse, in the macro band's channels, 24 of them spread
 # over 200 um and broke the slew limit; leaf groups span at most this (um)
@@ -31,12 +31,31 @@ set scan_enable_leaf_span 60
 # net still drove 211 um and read 336 ps of slew at sign-off (run 21)
 set scan_enable_upper_span 150
 
+# No gate copy drives more than this many registers, so that it needs no
+# buffer behind it
+set gate_copy_limit      48
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-set cts_buffers          {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set cts_root_buffer      BUFx16f_ASAP7_75t_SL
-set cts_max_skew         30
+# Cells of the tile tree by level from the root, leaf tiles no larger than
+# clock_leaf_tile um, and the leaf buffer by the count of its sinks
+set clock_tree_cells     {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_leaf_tile      {16 11}
+set clock_leaf_cells     {{8 BUFx4_ASAP7_75t_SL} {20 BUFx8_ASAP7_75t_SL} {1000 BUFx12_ASAP7_75t_SL}}
+set clock_upper_layers   M6-M7
+set clock_segment        50
+set clock_repeater       BUFx16f_ASAP7_75t_SL
+
+# Clock gates by the count of registers they drive
+set clock_gate_cells     {{8 ICGx2_ASAP7_75t_SL} {16 ICGx3_ASAP7_75t_SL} {32 ICGx4_ASAP7_75t_SL} {1000 ICGx5_ASAP7_75t_SL}}
+
+# Registers without a clock gate hang on a buffer for each group of up to
+# clock_group_size within clock_group_span um, as gated ones hang on a gate
+set clock_group_size     24
+set clock_group_span     30
+set clock_group_cell     BUFx4_ASAP7_75t_SL
+
 set sram_clock_buffer    BUFx12_ASAP7_75t_SL
 set sram_clock_lift      2
 set sram_clock_lead      60
