@@ -34,14 +34,14 @@ export FLOW_NETLIST := $(FLOW)/synth.v
 synth_inputs     := $(RTL_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 floorplan_inputs := $(FLOW)/synth.v $(SETUP) flow/settings/floorplan.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
 place_inputs     := $(FLOW)/floorplan.hash $(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl
-cts_inputs       := $(FLOW)/place.hash $(SETUP) flow/settings/cts.tcl flow/cts.tcl flow/buffer_tree.tcl
+cts_inputs       := $(FLOW)/place.hash $(SETUP) flow/settings/cts.tcl flow/cts.tcl flow/buffer_tree.tcl flow/scan.tcl flow/scan_clock.tcl flow/clock_tree.tcl
 route_inputs     := $(FLOW)/cts.hash $(SETUP) flow/settings/route.tcl flow/route.tcl
 eco_shift_inputs := $(FLOW)/route.hash $(SETUP) flow/settings/eco.tcl flow/eco_shift.tcl
 eco_inputs       := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/eco.tcl flow/eco.tcl scripts/vt_share.tcl
 finish_inputs    := $(FLOW)/eco.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
 .PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan check-route test-checks picture layout-picture clean FORCE
-.PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci assertions clock-report
+.PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci assertions clock-report cell-groups
 .SECONDARY:
 
 all: finish
@@ -101,14 +101,17 @@ check-floorplan: $(FLOW)/cts.done
 	FLOW_DEF=$(TREE_DEF) openroad -no_init -no_splash -exit scripts/checks/floorplan_rules.tcl
 
 # The routed layout rules run once for each mode, side by side, with a log
-# each in $(ROUTE_CHECK)
+# each in $(ROUTE_CHECK). The project holds the placed standard cells, taps,
+# fill and decap aside, to CELL_LIMIT.
+CELL_LIMIT := 100000
+
 ROUTE_CHECK := $(BUILD)/route_check
 ROUTE_MODES := func shift
 
 # $(call route_rules,DEF,DRC,SDC,LOG), with the parasitics and library
 # copies in a folder named after the log
 route_rules = FLOW_DEF=$(1) FLOW_DRC=$(2) FLOW_SDC=$(3) FLOW_WORK=$(basename $(4)) \
-	openroad -no_init -no_splash -threads 4 -exit scripts/checks/route_rules.tcl > $(4) 2>&1
+	FLOW_CELL_LIMIT=$(if $(5),$(5),$(CELL_LIMIT)) openroad -no_init -no_splash -threads 4 -exit scripts/checks/route_rules.tcl > $(4) 2>&1
 
 check-route: $(FLOW)/finish.done
 	@mkdir -p $(ROUTE_CHECK)
@@ -255,9 +258,12 @@ x-check:
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew at port registers
 # ------------------------------------------------------------------------------
+# The project holds the clk mean arrival at the slow corner to this (ps)
+CLOCK_MEAN_LIMIT := 280
+
 clock-skew: $(FLOW)/finish.done
 	@mkdir -p $(BUILD)/clock_skew
-	@FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) FLOW_WORK=$(BUILD)/clock_skew \
+	@FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) FLOW_WORK=$(BUILD)/clock_skew CLOCK_MEAN_PS=$(CLOCK_MEAN_LIMIT) \
 		openroad -no_init -no_splash -threads 4 -exit \
 		scripts/checks/clock_skew.tcl > $(BUILD)/clock_skew/final.log 2>&1; status=$$?; \
 		sed -n '/^corner/,$$p' $(BUILD)/clock_skew/final.log | grep -v '^\[' ; exit $$status
@@ -311,6 +317,10 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 	! FLOW_DEF=$(FLOW)/place.def FLOW_SDC=$(SDC_FUNC) openroad -no_init -no_splash -threads 4 -exit \
 		scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_skew.log 2>&1
 	grep -q '^FAIL: .* unrouted' $(CHECK_FAULTS)/clock_skew.log
+	mkdir -p $(CHECK_FAULTS)/clock_mean
+	! FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) FLOW_WORK=$(CHECK_FAULTS)/clock_mean CLOCK_MEAN_PS=100 \
+		openroad -no_init -no_splash -threads 4 -exit scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_mean.log 2>&1
+	grep -q '^FAIL: clk mean arrival .* is over 100 ps' $(CHECK_FAULTS)/clock_mean.log
 	@mkdir -p $(CHECK_FAULTS)/route
 	awk '/^NETS / { nets = 1 } \
 		nets && stage == 0 && /^ *\+ ROUTED/ { stage = 1 } \
@@ -322,14 +332,14 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 	echo "violation type: Short" > $(CHECK_FAULTS)/route/route_drc.rpt
 	sed -e 's/ ahb_hsel / ahb_hsell /' -e 's/-period 714 /-period 200 /' -e '/^set_input_delay .*rst_n/d' \
 		$(SDC_FUNC) > $(CHECK_FAULTS)/route/portrush_func.sdc
-	$(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log) & \
+	$(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log,1000) & \
 		layout=$$!; \
 		$(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/constraints.log) & \
 		constraints=$$!; \
 		layout_status=0; wait $$layout || layout_status=$$?; \
 		constraints_status=0; wait $$constraints || constraints_status=$$?; \
 		test $$layout_status -ne 0 && test $$constraints_status -ne 0
-	for rule in router_drc unrouted_nets unreached_pins supply_pins macros parasitics; do \
+	for rule in router_drc unrouted_nets unreached_pins supply_pins macros parasitics placed_cells; do \
 		grep -q "^FAIL  $$rule (func)" $(CHECK_FAULTS)/route/layout.log || { echo "test-checks: $$rule passed its bad input"; exit 1; }; \
 	done
 	for rule in sdc_objects unconstrained_endpoints setup_slack; do \
@@ -464,3 +474,13 @@ ci:
 	done; \
 	test -z "$$listed" || echo "ci: listed misses:$$listed"; \
 	echo "ci: $$passed passed, 0 failed"
+
+# ------------------------------------------------------------------------------
+# Cells and power by group
+# ------------------------------------------------------------------------------
+# POWER_TSV may name sign-off's per-instance power of the same layout
+cell-groups: $(FLOW)/finish.done
+	@mkdir -p $(BUILD)/cell_groups
+	CELL_GROUPS=$(BUILD)/cell_groups/final.txt POWER_TSV=$(POWER_TSV) \
+		$(call layout,scripts/cell_groups.tcl,$(BUILD)/cell_groups/final.log)
+	@cat $(BUILD)/cell_groups/final.txt

@@ -98,3 +98,12 @@ reason = "every length is a multiple of 8 and every consumed count a multiple of
 what   = "unread_input"
 names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "bursts run as single transfers and protection is ignored; htrans[1] alone tells a transfer from IDLE and BUSY"
+
+# ----------------------------------------------------------------------------
+# Project goals
+# ----------------------------------------------------------------------------
+# The block's peak power sizes the chip's grid for four blocks; release 1.2
+# holds the workload's power under this figure (release 1.1: 254.0 mW)
+[[goal]]
+figure = "power_mw"
+max = 240.0

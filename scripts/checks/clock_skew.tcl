@@ -11,6 +11,7 @@
 source flow/settings/common.tcl
 
 set spread_limit [expr {[info exists ::env(CLOCK_SPREAD_PS)] ? $::env(CLOCK_SPREAD_PS) : ""}]
+set mean_limit   [expr {[info exists ::env(CLOCK_MEAN_PS)] ? $::env(CLOCK_MEAN_PS) : ""}]
 set faults {}
 
 # ------------------------------------------------------------------------------
@@ -184,6 +185,12 @@ foreach {corner min_max} {slow max fast min} {
         lassign [summary $values] count least mean most
         puts [format "%-8s %-6s %-14s %7d %9.1f %9.1f %9.1f %9.1f %9s" $corner $clock all $count \
             $least $mean $most [expr {$most - $least}] -]
+        if {$mean_limit ne "" && $corner eq "slow" && $clock eq "clk"} {
+            set clk_mean $mean
+            if {$mean > $mean_limit} {
+                lappend faults [format "clk mean arrival %.1f ps at slow is over %s ps" $mean $mean_limit]
+            }
+        }
     }
 
     # Skew at the port registers of each interface
@@ -214,6 +221,13 @@ if {[llength $faults]} {
         puts "FAIL: $fault"
     }
     exit 1
+}
+if {$mean_limit ne ""} {
+    if {![info exists clk_mean]} {
+        puts "FAIL: no clk arrival at slow to hold to $mean_limit ps"
+        exit 1
+    }
+    puts [format "PASS: clk mean arrival %.1f ps at slow, at most %s ps" $clk_mean $mean_limit]
 }
 if {$spread_limit ne ""} {
     puts "PASS: port registers within $spread_limit ps of their group's mean arrival"

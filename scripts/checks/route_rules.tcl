@@ -484,6 +484,21 @@ rule unconstrained_endpoints [expr {$listed == $reported && ![llength $unconstra
         : "none beyond $excused"}]
 
 # ------------------------------------------------------------------------------
+# Placed cells
+# ------------------------------------------------------------------------------
+# Standard cells other than taps, fill and decap, against FLOW_CELL_LIMIT
+if {[info exists ::env(FLOW_CELL_LIMIT)] && $::env(FLOW_CELL_LIMIT) ne ""} {
+    set placed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAP|FILLER|DECAP)} [$master getName]]} continue
+        incr placed
+    }
+    rule placed_cells [expr {$placed <= $::env(FLOW_CELL_LIMIT)}] \
+        "$placed standard cells without taps, fill and decap, at most $::env(FLOW_CELL_LIMIT)"
+}
+
+# ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
 # A miss passes as LISTED when a row of signoff/pending covers its item
