@@ -120,9 +120,10 @@ puts [format "Vt swaps: %d to RVT, %d to LVT, of %d cells in SLVT or LVT off the
 # the path too, since the timer takes the worst slew of a cell's inputs.
 # Setup keeps vt_setup_reserve ps, because sign-off extracts coupling that
 # this does not.
-# A floor at the slack before the swap is kept to within 0.01 ps, the
-# difference seen between the timer's incremental and full updates.
-set setup_floor [expr {min($setup_before - 0.01, $vt_setup_reserve)}]
+# A floor at the slack before the swap is kept to within 0.05 ps, the
+# difference seen between the timer's incremental and full updates (0.01 ps
+# on run 24, over 0.01 ps on run 35 once the slew step had taken swaps back).
+set setup_floor [expr {min($setup_before - 0.05, $vt_setup_reserve)}]
 set hold_floor  [expr {min($hold_before, 0.0)}]
 for {set round 1} {$round <= $vt_repair_rounds} {incr round} {
     set setup [slack_ps max]
