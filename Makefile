@@ -318,7 +318,7 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 		scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_skew.log 2>&1
 	grep -q '^FAIL: .* unrouted' $(CHECK_FAULTS)/clock_skew.log
 	mkdir -p $(CHECK_FAULTS)/clock_mean
-	! FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) FLOW_WORK=$(CHECK_FAULTS)/clock_mean CLOCK_MEAN_PS=100 \
+	! FLOW_DEF=$(FLOW)/final.def FLOW_SDC=$(SDC_FUNC) FLOW_WORK=$(CHECK_FAULTS)/clock_mean CLOCK_MEAN_PS=100 FLOW_PENDING=/dev/null \
 		openroad -no_init -no_splash -threads 4 -exit scripts/checks/clock_skew.tcl > $(CHECK_FAULTS)/clock_mean.log 2>&1
 	grep -q '^FAIL: clk mean arrival .* is over 100 ps' $(CHECK_FAULTS)/clock_mean.log
 	@mkdir -p $(CHECK_FAULTS)/route

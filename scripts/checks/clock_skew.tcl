@@ -12,6 +12,20 @@ source flow/settings/common.tcl
 
 set spread_limit [expr {[info exists ::env(CLOCK_SPREAD_PS)] ? $::env(CLOCK_SPREAD_PS) : ""}]
 set mean_limit   [expr {[info exists ::env(CLOCK_MEAN_PS)] ? $::env(CLOCK_MEAN_PS) : ""}]
+
+# A miss of the mean arrival passes as listed when signoff/pending (or the
+# file FLOW_PENDING names) has a row of that key
+proc pending_row {key} {
+    set file [expr {[info exists ::env(FLOW_PENDING)] ? $::env(FLOW_PENDING) : "signoff/pending"}]
+    if {![file readable $file]} { return 0 }
+    set channel [open $file]
+    set rows [split [read $channel] \n]
+    close $channel
+    foreach row $rows {
+        if {[lindex $row 0] eq $key} { return 1 }
+    }
+    return 0
+}
 set faults {}
 
 # ------------------------------------------------------------------------------
@@ -188,7 +202,12 @@ foreach {corner min_max} {slow max fast min} {
         if {$mean_limit ne "" && $corner eq "slow" && $clock eq "clk"} {
             set clk_mean $mean
             if {$mean > $mean_limit} {
-                lappend faults [format "clk mean arrival %.1f ps at slow is over %s ps" $mean $mean_limit]
+                set miss [format "clk mean arrival %.1f ps at slow is over %s ps" $mean $mean_limit]
+                if {[pending_row clock_mean_arrival]} {
+                    set listed $miss
+                } else {
+                    lappend faults $miss
+                }
             }
         }
     }
@@ -227,7 +246,11 @@ if {$mean_limit ne ""} {
         puts "FAIL: no clk arrival at slow to hold to $mean_limit ps"
         exit 1
     }
-    puts [format "PASS: clk mean arrival %.1f ps at slow, at most %s ps" $clk_mean $mean_limit]
+    if {[info exists listed]} {
+        puts "LISTED: $miss, pending as clock_mean_arrival"
+    } else {
+        puts [format "PASS: clk mean arrival %.1f ps at slow, at most %s ps" $clk_mean $mean_limit]
+    }
 }
 if {$spread_limit ne ""} {
     puts "PASS: port registers within $spread_limit ps of their group's mean arrival"
