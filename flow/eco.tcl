@@ -6,7 +6,7 @@
 source flow/setup.tcl
 source scripts/vt_share.tcl
 set ::clock_tree_built 1
-load_stage eco_shift extracted
+load_stage route extracted
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

@@ -7,10 +7,12 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 
 # The stages before time the functional mode alone, in which scan_in and
-# the reset bypass carry no hold check. Shift mode is repaired here, ahead of
-# the functional ECO, so that the functional repair comes last.
+# the reset bypass carry no hold check. Shift mode is repaired here, after
+# the functional ECO: run 36's functional repair, which also recovers area,
+# left a shift hold path at -2.8 ps at FF behind this stage. The cells
+# standing are held, so the functional timing keeps what the ECO left.
 set ::env(FLOW_SDC) constraints/portrush_shift.sdc
-load_stage route extracted
+load_stage eco extracted
 set reports $build/reports
 file mkdir $reports
 
