@@ -36,11 +36,12 @@ floorplan_inputs := $(FLOW)/synth.v $(SETUP) flow/settings/floorplan.tcl flow/fl
 place_inputs     := $(FLOW)/floorplan.hash $(SETUP) flow/settings/place.tcl flow/place.tcl flow/scan.tcl
 cts_inputs       := $(FLOW)/place.hash $(SETUP) flow/settings/cts.tcl flow/cts.tcl flow/buffer_tree.tcl flow/scan.tcl flow/scan_clock.tcl flow/clock_tree.tcl
 route_inputs     := $(FLOW)/cts.hash $(SETUP) flow/settings/route.tcl flow/route.tcl
-eco_shift_inputs := $(FLOW)/eco.hash $(SETUP) flow/settings/eco.tcl flow/eco_shift.tcl
-eco_inputs       := $(FLOW)/route.hash $(SETUP) flow/settings/eco.tcl flow/eco.tcl scripts/vt_share.tcl
-finish_inputs    := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
+eco_shift_inputs := $(FLOW)/route.hash $(SETUP) flow/settings/eco.tcl flow/eco_shift.tcl
+eco_inputs       := $(FLOW)/eco_shift.hash $(SETUP) flow/settings/eco.tcl flow/eco.tcl scripts/vt_share.tcl
+eco_scan_inputs  := $(FLOW)/eco.hash $(SETUP) flow/settings/eco.tcl flow/eco_shift.tcl flow/eco_scan.tcl
+finish_inputs    := $(FLOW)/eco_scan.hash $(SETUP) flow/settings/finish.tcl flow/finish.tcl flow/gds_merge.py
 
-.PHONY: all synth floorplan place cts route eco_shift eco finish signoff early check-floorplan check-route test-checks picture layout-picture clean FORCE
+.PHONY: all synth floorplan place cts route eco_shift eco eco_scan finish signoff early check-floorplan check-route test-checks picture layout-picture clean FORCE
 .PHONY: liberty test-liberty bumps check-bumps power equivalence test-equivalence scan-sim x-check clock-skew ci assertions clock-report cell-groups
 .SECONDARY:
 
@@ -53,6 +54,7 @@ cts:       $(FLOW)/cts.done
 route:     $(FLOW)/route.done
 eco_shift: $(FLOW)/eco_shift.done
 eco:       $(FLOW)/eco.done
+eco_scan:  $(FLOW)/eco_scan.done
 finish:    $(FLOW)/finish.done
 
 # ------------------------------------------------------------------------------
@@ -69,9 +71,10 @@ $(FLOW)/floorplan.hash: $(FLOW)/synth.done
 $(FLOW)/place.hash:     $(FLOW)/floorplan.done
 $(FLOW)/cts.hash:       $(FLOW)/place.done
 $(FLOW)/route.hash:     $(FLOW)/cts.done
-$(FLOW)/eco.hash:       $(FLOW)/route.done
-$(FLOW)/eco_shift.hash: $(FLOW)/eco.done
-$(FLOW)/finish.hash:    $(FLOW)/eco_shift.done
+$(FLOW)/eco_shift.hash: $(FLOW)/route.done
+$(FLOW)/eco.hash:       $(FLOW)/eco_shift.done
+$(FLOW)/eco_scan.hash:  $(FLOW)/eco.done
+$(FLOW)/finish.hash:    $(FLOW)/eco_scan.done
 
 # ------------------------------------------------------------------------------
 # Stages

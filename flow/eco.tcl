@@ -6,7 +6,7 @@
 source flow/setup.tcl
 source scripts/vt_share.tcl
 set ::clock_tree_built 1
-load_stage route extracted
+load_stage eco_shift extracted
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports

@@ -7,16 +7,21 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 
 # The stages before time the functional mode alone, in which scan_in and
-# the reset bypass carry no hold check. Shift mode is repaired here, after
-# the functional ECO: run 36's functional repair, which also recovers area,
-# left a shift hold path at -2.8 ps at FF behind this stage. The cells
-# standing are held, so the functional timing keeps what the ECO left.
+# the reset bypass carry no hold check. Shift mode is repaired here, ahead of
+# the functional ECO, so that the functional repair comes last.
 set ::env(FLOW_SDC) constraints/portrush_shift.sdc
-load_stage eco extracted
+
+# The stage that this pass starts from and the one it saves; the scan stage
+# runs it again after the functional ECO
+if {![info exists shift_stages]} {
+    set shift_stages {route eco_shift}
+}
+lassign $shift_stages shift_from shift_to
+load_stage $shift_from extracted
 set reports $build/reports
 file mkdir $reports
 
-report_worst_slack -min > $reports/eco_shift_before.rpt
+report_worst_slack -min > $reports/${shift_to}_before.rpt
 
 # ------------------------------------------------------------------------------
 # Hold repair in shift
@@ -62,7 +67,7 @@ foreach inst $held {
 }
 read_extraction
 
-report_checks -corner fast -path_delay min -group_path_count 20 > $reports/eco_shift_hold.rpt
-report_checks -corner slow -path_delay min -group_path_count 20 >> $reports/eco_shift_hold.rpt
-report_worst_slack -min > $reports/eco_shift_wns.rpt
-save_stage eco_shift
+report_checks -corner fast -path_delay min -group_path_count 20 > $reports/${shift_to}_hold.rpt
+report_checks -corner slow -path_delay min -group_path_count 20 >> $reports/${shift_to}_hold.rpt
+report_worst_slack -min > $reports/${shift_to}_wns.rpt
+save_stage $shift_to

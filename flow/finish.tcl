@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage eco_shift
+load_stage eco_scan
 
 # ------------------------------------------------------------------------------
 # Fill
