@@ -61,27 +61,34 @@ proc trace_chain {index} {
     return [list $head $flops]
 }
 
-# The pin, a buffer input or the port itself, that carries a chain's last
-# flop towards its scan_out port
+# The pin, a repeater input or the port itself, that carries a chain's last
+# flop towards its scan_out port, with the count of inverters between it and
+# the port. The walk back stops at a repeater whose output also feeds other
+# logic: run 38 moved such a shared repair buffer onto the new last flop and
+# changed the next state of u_lane0.u_stage10.stored[915].
 proc chain_tail {index} {
     set block [ord::get_db_block]
     set port [$block findBTerm "scan_out\[$index\]"]
     set net [$port getNet]
     set tail $port
+    set inversions 0
     while {1} {
         set driver ""
+        set loads 0
         foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] } else { incr loads }
         }
-        if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+        incr loads [llength [$net getBTerms]]
+        if {$loads != 1 || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
         set tail [$driver findITerm A]
         set net [$tail getNet]
+        if {[string match INV* [[$driver getMaster] getName]]} { incr inversions }
     }
-    return $tail
+    return [list $tail $inversions]
 }
 
 proc restitch_by_clock {count} {
-    global chain_band
+    global chain_band scan_tail_inverter
     set block [ord::get_db_block]
     set columns [expr {$count - 1}]
 
@@ -119,7 +126,8 @@ proc restitch_by_clock {count} {
             if {$net ni $heads} { drop_chain_buffers $net }
         }
     }
-    foreach tail $tails {
+    foreach entry $tails {
+        set tail [lindex $entry 0]
         set net [$tail getNet]
         $tail disconnect
         drop_chain_buffers $net
@@ -193,7 +201,20 @@ proc restitch_by_clock {count} {
     set index 0
     foreach chain $ordered {
         set source [link_chain [lindex $heads $index] $chain]
-        [lindex $tails $index] connect $source
+        lassign [lindex $tails $index] tail inversions
+        # scan_out carries the last flop's QN through an even count of
+        # inverters, so a tail behind an odd count takes its complement
+        if {$inversions % 2} {
+            set last [lindex $chain end]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tail_inverter] "scan_tail_$index"]
+            set inverted [odb::dbNet_create $block "scan_tail_$index"]
+            [$inverter findITerm A] connect $source
+            [$inverter findITerm Y] connect $inverted
+            $inverter setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+            $inverter setPlacementStatus PLACED
+            set source $inverted
+        }
+        $tail connect $source
         incr index
     }
 

@@ -35,6 +35,10 @@ set scan_enable_upper_span 150
 # buffer behind it
 set gate_copy_limit      48
 
+# Inverter that restores a scan_out's polarity where a chain's tail stops
+# behind an odd count of shared inverters
+set scan_tail_inverter   INVx2_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
