@@ -632,11 +632,39 @@ the 3% target.
 
 Every flop is a scan flop (``SDFHx*``), and clock gates are ``ICGx*`` with
 their test enable on ``scan_en``. The 32 chains each stay in one clock domain.
-Chains 0 to 30 are on ``clk``, stitched by location after the first global
-placement and balanced to within 5% of each other. Chain 31 carries every
-``hclk`` flop. No chain ends on a synchroniser's first stage.
+Chains 0 to 30 are on ``clk``, balanced to within 5% of each other. They are
+stitched by location after the first global placement and stitched again
+once the clock tree stands, so that a chain visits every flop on one clock
+net of the tree before it moves to the next, and only those links need hold
+cells in shift. Chain 31 carries every ``hclk`` flop. No chain ends on a
+synchroniser's first stage.
 
-7.5 Threshold voltages
+7.5 Clock tree
+--------------
+
+Each clock has a tree of even depth built over tiles of the core. The box
+around the clock's sinks is halved across its longer side while that side is
+over twice the other, and cut in four otherwise, until a tile is at most
+16 x 11 um. Every tile with sinks gets a buffer at its centre, or, at the
+leaves, at the centre of its sinks, so that every branch has the same number
+of cells and the wires of one level are equally long. A centre that falls on
+a macro moves along x into the channel beside it. Wires longer than 50 um get
+repeaters at equal steps, and the nets above the leaves are routed on M6 and
+M7 at twice the width and spacing. The sinks are the clock gates and, for
+registers without a gate, a buffer for each group of up to 24 registers.
+
+Each clock gate is copied into every region of about 200 gated registers
+where it has registers, and again where its registers there are more than
+48, and drives them without a buffer behind it (``ICGx2`` to ``ICGx5`` by
+count). A ``clk`` register therefore lies nine cells below the port: a
+repeater beside the pin, the root, one repeater, four tile levels, the leaf
+and its clock gate.
+The 26 macros hang on their own buffers, fed two levels above the nearest
+leaf and moved up the tree until each is clocked 60 ps before the registers
+that capture its read data. The port window step then taps anew the gate
+copies whose port registers lie outside 20 ps of the mean arrival.
+
+7.6 Threshold voltages
 ----------------------
 
 Synthesis reads the kit's LVT, RVT and SLVT libraries of the slow corner
@@ -675,23 +703,24 @@ before the swap less 0.01 ps where that was lower. The hold floor is 0, or
 the hold slack before the swap where that was negative. The stage fails when
 a floor is still missed or when the SLVT share ends above 32%.
 
-On run 24, the released layout, the swap moved 3,769 cells to RVT and 2,249
-to LVT, of 7,925 candidates. The first timing after the swap read setup
--135.1 ps. Two rounds took back 3,193 swaps and the slew ceiling two more,
-which left 2,823. On the flow's own extraction the worst setup slack
-went from +36.31 ps to +10.46 ps, and the worst hold slack stayed at
-+5.10 ps.
+On run 36, the released layout, the swap moved 5,759 cells to RVT and 2,797
+to LVT, of 10,142 candidates. The first timing after the swap read setup
+-241.9 ps. One round took back 4,435 swaps and the slew ceiling seven more,
+which left 4,114. On the flow's own extraction the worst setup slack went
+from +3.19 ps to +3.18 ps, and the worst hold slack stayed at +5.06 ps.
 
 The shares on the released layout are listed below. They are counted by the
 cell name suffix (``_SL``, ``_L``, ``_R``) in ``build/flow/final.def`` of run
-24, without tap, decap and filler cells and the 26 macros. The synthesised
-netlist held 947 SLVT (1.3%), 3,006 LVT (4.2%) and 67,446 RVT cells (94.5%).
+36, without tap, decap and filler cells and the 26 macros. The clock gates
+and the clock tree's buffers are SLVT and keep their type, and the
+synthesised netlist held 947 SLVT (1.3%), 3,006 LVT (4.2%) and 67,446 RVT
+cells (94.5%).
 
 ======  ==========  =========
 Vt      Cells       Share
 ======  ==========  =========
-SLVT    4,574       4.0%
-LVT     4,423       3.9%
-RVT     104,211     92.1%
-Total   113,208
-======  ==========  =========
+SLVT    6,084       6.2%
+LVT     3,789       3.8%
+RVT     88,979      90.0%
+Total   98,852
+======  ==========

@@ -1,0 +1,268 @@
+.. ===========================================================================
+.. r13_release_1_2.rst : runs 25 to 36, power and cell recovery, release 1.2
+.. ===========================================================================
+
+==========================================================
+Runs 25 to 36: power, clock tree and cell count, release 1.2
+==========================================================
+
+1. Where the power and the cells went
+=====================================
+
+Run 24 was rebuilt from its commit with ``make`` and gave its released
+figures stage by stage. ``scripts/cell_groups.tcl`` (``make cell-groups``,
+with ``POWER_TSV`` naming sign-off's per-instance power of the same layout)
+grouped its cells by the names that the flow gives and by master. Its
+groups are listed below, with the power of sign-off's ``--only power`` run
+on that layout (253.98 mW, estimate).
+
+==================================  ========  ==========
+Group                               Cells     Power (mW)
+==================================  ========  ==========
+Flops                               43,928    100.93
+Clock tree buffers                  1,651     27.35
+Setup repair buffers                11,264    17.51
+Synthesised logic and inverters     26,901    12.99
+Clock gates and their copies        1,854     9.06
+Macro pins                          26        7.40
+Hold cells                          19,173    5.07
+Slew and length buffers             1,005     2.88
+Port buffers                        4,525     2.79
+Scan enable tree                    2,381     0.00
+Clock gate enables                  526       0.00
+Standard cells                      113,208
+==================================  ========  ==========
+
+The tree had 13 levels to its deepest register. The builder joined cells in
+twos from the root down (CTS-0995), eight levels of 25 to 45 ps each before
+the leaves at 287 ps, then one or two leaf levels, the clock gate copy at
+325 to 385 ps, and a buffer behind each copy (559 of them BUFx16f, 14.1 mW),
+so that registers sat at 358 to 425 ps.
+
+The hold cells were followed to the pins that they pad. 13,174 padded
+register data inputs, 4,335 scan inputs, 824 output ports and 840 other
+logic. The data inputs of the largest groups are the input registers
+behind the north ports (2,327 and 1,918 in the two lanes, where the input
+budget's minimum of 0 ps meets the mean clock arrival with 5% derate on
+each side) and then each stage to the next (1,697 for lane 0's input to S1,
+about 300 to 690 for each later pair). Adjacent stages of one region hung
+on gated branches that parted at the fourth level of the tree, so about
+250 ps of each clock path at SS (170 ps at FF) was not shared, and its
+derate of 5% on both sides cost about 17 ps of hold at FF on a path that
+has none of its own. The scan inputs padded chains that passed from one
+leaf net to another every few flops.
+
+The setup repair buffers stood in trees of one to eight levels below their
+first driver (3,985 in trees of depth one, 3,965 of depth two, 1,758 of
+three and 1,556 deeper). 2,819 of them hung behind the port buffers, and
+the rest behind each stage's logic. 10,784 of them came from the timing-
+driven global placement, which keeps the buffers of its trial repairs,
+and the setup repair that followed removed 4,092 of those again.
+
+2. Trials
+=========
+
+Each trial ran from run 24's netlist on this machine at seven threads, in a
+working copy of the commits named. Cells are placed standard cells without
+taps, fill and decap; the clk mean arrival is that of the clock figure
+script on the final layout.
+
+===  ==============================================  ========  ==========  ==========  ===========
+Run  Change                                          Cells     clk SS      clk FF      Power
+===  ==============================================  ========  ==========  ==========  ===========
+24   release 1.1, rebuilt                            113,208   369.8       237.6       253.98
+25   chains stitched again along the leaf nets       108,006   --          --          --
+26   25, placement keeps no trial resizing           104,478   --          --          --
+27   26, tile tree of even depth, no buffer behind   101,026   435.7       230.6       --
+     gates
+28   27 without clock net repair                     101,218   413.9       244.0       --
+29   28, upper nets wide on M6 and M7                101,103   409.6       240.3       --
+30   29, tree cells kept clear of the macros         98,630    414.1       244.2       --
+31   30, repeaters every 50 um, enable trees in      102,896   370.9       214.3       247.68
+     twos
+32   31, gate copies of up to 48, fewer enable and   100,652   384.6       223.0       245.29
+     scan enable buffers
+35   32, slack spent for power, routed area          98,852    400.6       234.0       --
+     recovery, port buffers kept
+===  ==============================================  ========  ==========  ==========  ===========
+
+Runs 33 and 34 (run 32 with the port buffers kept, and with gate copies of
+up to 32) stopped in the threshold voltage swap, which tried to swap a kept
+port buffer (ODB-0368); that swap now skips them. A first start of run 31
+stopped at a missing variable and built nothing.
+
+Run 25 took the scan-input hold cells of the tree stage from 7,240 to
+6,589 on the same tree, and run 26 all placed cells by 3,500 more.
+Timing-driven placement without its kept buffers ended at +25.3 ps, better
+than run 24's +23.1 ps, with 1,342 placement repair buffers for 10,784.
+Its downsizing left slew misses that the tree stage then buffers (3,460
+slew and length buffers), so the saving is in the setup repair buffers.
+
+Runs 27 to 31 replaced the builder's tree. The tile tree ends at the clock
+gates, which drive their registers themselves, so the buffer behind each
+gate is gone and the clock tree buffers fell from 1,651 to under 500. The
+clock tree stage's estimate of the mean arrival was 247 to 279 ps, but the
+routed layouts read 371 to 436 ps at SS. The upper nets run up to 200 um
+between legalised cells: the root's net read 53 fF and the level below it
+120 ps, and the macro band, where half the tile centres fall, moved those
+cells to the band's edges, 40 um from their boxes' centres. Wide wires on
+M6 and M7 gained 4 ps, moving centres off the macros nothing, and
+repeaters every 50 um 43 ps. At FF the tree is 23 ps faster than the
+builder's, and that is what hold sees: the tree stage's hold cells fell
+from 7,240 to 1,297 to 4,192 by run, and all hold cells from 19,173 to
+10,308 (run 32).
+
+Run 35 took the remaining setup slack for power: timing-driven placement
+and setup repair give slack beyond their target back for area and power,
+and the routed repair's first round recovers area where setup slack is over
+1% of the period. Placement then ended at +14.2 ps and the tree stage at
++3.8 ps. The tree stage also keeps the port buffers from then on, since the
+routed repair of run 31 had rebuilt ``dep0_ready``'s buffer and hold cell
+into its logic, which sign-off's electrical check failed. Run 35 repeated
+exactly, stage by stage, in runs 36 and 38 at eight threads.
+
+3. Clock tree, repair buffers and hold cells
+============================================
+
+The clock tree of run 38 has nine cells from the port to a register: a
+repeater beside the pin, the root, one repeater, four tile levels, the leaf
+and the clock gate copy. It is listed below by level at SS, from
+``make cell-groups`` on the final layout.
+
+=====  =====  ======  ===========  =========================================
+Level  Cells  Loads   Arrival ps   Cells by master
+=====  =====  ======  ===========  =========================================
+1      1      1       36.0         BUFx16f (beside the pin)
+2      1      2       74.5         BUFx16f (root)
+3      2      2       148.4        BUFx16f (repeaters)
+4      2      8       183.0        BUFx16f
+5      8      47      239.8        BUFx16f
+6      47     94      283.0        BUFx12
+7      68     239     309.2        BUFx12
+8      239    2,379   350.2        113 BUFx4, 113 BUFx8, 13 BUFx12
+9      2,379  43,722  390.5        2,299 ICGx2 to ICGx5, 80 BUFx4 (groups)
+=====  =====  ======  ===========  =========================================
+
+The upper three levels take 148 ps to cover 200 um, where the builder's
+tree took 48 ps to its second level. The root's repeaters stand 74 ps apart,
+since the legaliser moved them out of the macro band.
+
+The before-and-after figures of the three groups that the flow adds are
+listed below, for run 24 and run 38 (whose stages up to the functional ECO
+equal run 36's).
+
+=========================================  ========  ========
+Figure                                     Run 24    Run 38
+=========================================  ========  ========
+Clock tree buffers                         1,651     488
+Clock gates and copies                     1,854     2,299
+Setup repair buffers                       11,264    3,511
+Slew and length buffers                    1,005     5,029
+Hold cells on register data inputs         13,174    5,917
+of them behind the north ports             4,245     3,639
+Hold cells on scan inputs                  4,335     1,590
+Hold cells on output ports                 824       0
+Hold cells on other logic and macros       840       1,360
+Hold cells added by the shift-mode ECO     2,130     1,308
+Placed standard cells                      113,208   98,852
+=========================================  ========  ========
+
+The stage pairs within a lane took 1,697 hold cells at most before (lane
+0's input to S1) and 223 after (lane 1's S3 to S4): a region's gate copies
+now hang on one leaf, so adjacent stages share the tree down to the leaf
+and only the gate and the wire below it are not shared. The north input
+registers keep 1,815 and 1,824 in the two lanes, because the input budget's
+minimum of 0 ps meets the mean arrival, with 5% derate on the register's
+clock path. The setup repair buffers fell with placement's own buffers,
+and the slew and length buffers rose by 4,000 where setup repair had sized
+drivers down. Their trees are shallower: 1,379 of depth one and 1,453 of
+depth two, 358 deeper.
+
+3.1 Routed against the estimate
+-------------------------------
+
+The worst setup slack of each path class at the clock tree stage and after
+routing, both in the flow's own timing, is listed below for run 38 (ps).
+
+=========================  ==========  ======  ======
+Class                      Tree stage  Routed  Change
+=========================  ==========  ======  ======
+north ports to S0          14.1        20.0    +5.9
+south ready to output      41.8        1.9     -39.9
+table reads                94.9        43.2    -51.7
+table writes               52.4        28.5    -23.9
+registers within clk       3.8         16.3    +12.4
+S14 to south ports         136.3       42.7    -93.5
+ready to north ports       146.4       84.3    -62.1
+=========================  ==========  ======  ======
+
+The two binding classes, registers within ``clk`` and the north ports,
+route within 13 ps of the estimate. The others lie 24 to 94 ps away, far
+outside the 20 ps that runs 22 to 24 held, and keep 1.9 to 84 ps. The cause
+is the tile tree's estimate: the tree stage reads the mean arrival as 292 ps
+and the routed layout as 400 ps at SS, and the macros and the port-side
+registers, whose clocks enter the tree at different levels, gain or lose
+against the registers they meet. This item stays open.
+
+4. Release runs 36 to 38
+========================
+
+Run 36 started from a fresh clone of commit e8ce0af with an empty build
+folder at eight threads, and ``make`` took 17 minutes. Its sign-off run was
+killed by the kernel for memory 19 minutes in, because two earlier trial
+sign-offs had left timing sessions running (12 GB); those were stopped. The
+project's scripts of ``make signoff`` ran on to the end, and the routed
+layout rules failed shift-mode hold at FF by 2.8 ps (``hold_slack
+(shift)``), as CI of the same commit did. The functional ECO runs after the
+shift ECO and times the functional mode alone, and its routed repair, which
+now also recovers area, had taken that margin.
+
+Run 37 (commit 0185d38) ran the shift ECO last instead, on the route
+stage's database through the functional ECO. The functional routed repair
+then ended at -3.8 ps of setup on a clock gate enable
+(``u_lane0.u_output.g_skid[1].u_skid`` copy 56) and took no step that
+gained, so the run was stopped before sign-off.
+
+Run 38 (commit 8231ebe) keeps release 1.1's order and runs the shift pass
+once more on the functional ECO's database, holding every standing cell.
+It was built in the same clone after ``git pull``: synthesis, which writes
+its netlist anew, and so every stage ran again, and each stage up to the
+functional ECO gave run 36's figures (setup +3.18 ps and hold +5.06 ps
+after the threshold voltage swap, 98,852 cells). The scan stage added 15
+hold cells. ``signoff run signoff/portrush.toml --record`` and the
+project's scripts of ``make signoff`` then ran side by side, and ``make
+handoff`` after them.
+
+Run 38's sign-off ran 49 minutes and passed lock, size, design,
+placement, structure, bench, coverage, grid, macros, mutants, crossings,
+parasitics, electrical (13 of 13, slew included), corners, slack (36 of 36
+items, setup and hold in both modes at every corner) and LVS. It failed
+``equiv`` and ``rtl`` on one register, the same in both::
+
+    fail registers: 1 of 43928 registers' next states differ from the
+    synthesised netlist: u_lane0.u_stage10.stored[915]
+
+The cause was the stitching of the chains behind the tree. The walk back
+from a ``scan_out`` port to the chain's last flop passed a repair buffer
+that fed both the port's buffer and functional logic, and the new link
+moved that buffer's input onto the new last flop, so its functional loads
+took another register's output. The walk now stops at the first net with
+another load, and where the rest of the way to the port inverts, the new
+last flop drives it through an inverter of its own (commit e1843c0). The
+sign-off was stopped after LVS to leave the machine's memory to run 39, so
+its power, drop, DRC, clock and goal checks did not run.
+
+The project's scripts of ``make signoff`` ran on run 38 too. Every one
+passed (floorplan and scan rules, bumps, the shift through all 32 chains,
+the four-state check, the bound assertions, the clock report) but for the
+routed layout rules, which read hold at FF at -2.8 ps in both modes where
+sign-off's slack check passed every hold item, and the clock figure
+script, which listed the mean arrival (400.6 ps at SS) against its pending
+row.
+
+Run 39 is commit e1843c0, built in a fresh clone with run 38's synthesis,
+floorplan and placement copied in, since the stage hashes of those three
+equal run 38's; the clock tree stage and every stage after it ran again.
+
+Run 39's sign-off and the project's scripts were still running when this
+section was written; section 5 will hold their figures.
