@@ -335,9 +335,9 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 	echo "violation type: Short" > $(CHECK_FAULTS)/route/route_drc.rpt
 	sed -e 's/ ahb_hsel / ahb_hsell /' -e 's/-period 714 /-period 200 /' -e '/^set_input_delay .*rst_n/d' \
 		$(SDC_FUNC) > $(CHECK_FAULTS)/route/portrush_func.sdc
-	$(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log,1000) & \
+	FLOW_PENDING=/dev/null $(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log,1000) & \
 		layout=$$!; \
-		$(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/constraints.log) & \
+		FLOW_PENDING=/dev/null $(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/constraints.log) & \
 		constraints=$$!; \
 		layout_status=0; wait $$layout || layout_status=$$?; \
 		constraints_status=0; wait $$constraints || constraints_status=$$?; \

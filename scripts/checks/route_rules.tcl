@@ -10,6 +10,10 @@
 source flow/settings/common.tcl
 
 set sdc_file $::env(FLOW_SDC)
+
+# Misses that signoff/pending lists pass as LISTED; FLOW_PENDING names
+# another list, as the checks' own tests do
+set pending_file [expr {[info exists ::env(FLOW_PENDING)] ? $::env(FLOW_PENDING) : "signoff/pending"}]
 set mode     [lindex [split [file rootname [file tail $sdc_file]] _] end]
 set failed   0
 
@@ -494,8 +498,20 @@ if {[info exists ::env(FLOW_CELL_LIMIT)] && $::env(FLOW_CELL_LIMIT) ne ""} {
         if {[$master isBlock] || [regexp {^(TAP|FILLER|DECAP)} [$master getName]]} continue
         incr placed
     }
-    rule placed_cells [expr {$placed <= $::env(FLOW_CELL_LIMIT)}] \
-        "$placed standard cells without taps, fill and decap, at most $::env(FLOW_CELL_LIMIT)"
+    set detail "$placed standard cells without taps, fill and decap, at most $::env(FLOW_CELL_LIMIT)"
+    set listed 0
+    if {$placed > $::env(FLOW_CELL_LIMIT) && [file readable $pending_file]} {
+        set channel [open $pending_file]
+        foreach line [split [read $channel] \n] {
+            if {[lindex $line 0] eq "placed_cells"} { set listed 1 }
+        }
+        close $channel
+    }
+    if {$listed} {
+        puts "LISTED placed_cells ($mode): $detail, pending as placed_cells"
+    } else {
+        rule placed_cells [expr {$placed <= $::env(FLOW_CELL_LIMIT)}] $detail
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -504,8 +520,8 @@ if {[info exists ::env(FLOW_CELL_LIMIT)] && $::env(FLOW_CELL_LIMIT) ne ""} {
 # A miss passes as LISTED when a row of signoff/pending covers its item
 # (CHECK/MODE/CORNER under the slack check).
 set pending {}
-if {[file readable signoff/pending]} {
-    set channel [open signoff/pending]
+if {[file readable $pending_file]} {
+    set channel [open $pending_file]
     foreach line [split [read $channel] \n] {
         if {[regexp {^(\S*:slack\S*)} $line -> key]} { lappend pending $key }
     }
