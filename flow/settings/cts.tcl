@@ -19,9 +19,10 @@ set enable_root_span     50
 # Scan enable tree
 # ------------------------------------------------------------------------------
 # Fanout and cell of each level from the scan flops up; the port drives at
-# most the last fanout. An SE pin is about 1 fF.
-set scan_enable_fanouts  {32 12 8}
-set scan_enable_buffers  {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# most the last fanout. An SE pin is about 1 fF. Leaves of 32 on BUFx6f
+# loaded the nets above them to 395 ps of slew at SS (run 39).
+set scan_enable_fanouts  {24 12 8}
+set scan_enable_buffers  {BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Where SE pins are sparse, in the macro band's channels, 24 of them spread
 # over 200 um and broke the slew limit; leaf groups span at most this (um)
