@@ -168,9 +168,11 @@ Placed standard cells                      113,208   98,852
 =========================================  ========  ========
 
 The stage pairs within a lane took 1,697 hold cells at most before (lane
-0's input to S1) and 223 after (lane 1's S3 to S4): a region's gate copies
-now hang on one leaf, so adjacent stages share the tree down to the leaf
-and only the gate and the wire below it are not shared. The north input
+0's input to S1) and 223 after (lane 1's S3 to S4). The copies of adjacent
+stages in one region stand at the centres of nearly the same registers, so
+they mostly fall into one leaf tile and share the tree down to the leaf.
+Where their tiles part they do not: lane 0's S6 to S7 at bit 829 parts at
+the second tile level, 49 ps apart at FF. The north input
 registers keep 1,815 and 1,824 in the two lanes, because the input budget's
 minimum of 0 ps meets the mean arrival, with 5% derate on the register's
 clock path. The setup repair buffers fell with placement's own buffers,
@@ -264,5 +266,31 @@ Run 39 is commit e1843c0, built in a fresh clone with run 38's synthesis,
 floorplan and placement copied in, since the stage hashes of those three
 equal run 38's; the clock tree stage and every stage after it ran again.
 
-Run 39's sign-off and the project's scripts were still running when this
-section was written; section 5 will hold their figures.
+Run 39's layout differs from run 38's from the clock tree stage on. Its
+route stage started at -24.4 ps where run 38's had +1.9 ps, the routed
+repair added about 4,000 cells, and the functional ECO ended at +10.23 ps
+of setup and +5.05 ps of hold with 102,967 cells; the scan stage added 41
+hold cells, for 103,008. Its sign-off passed lock, size, design,
+placement, structure, bench, coverage, grid, macros, mutants, ``equiv`` (6
+of 6) and ``rtl`` (7 of 7), so the chain fix holds, crossings, LVS,
+parasitics, corners and slack (36 of 36). It failed ``electrical`` on the
+slew of three scan enable buffer inputs::
+
+    fail slew/func/SS: 3 pins over; worst scan_enable51592/A 0.395 ns
+    (at most 0.32), scan_enable51588/A 0.3674 ns (at most 0.32)
+
+Run 32 had moved the scan enable leaves from 24 pins on BUFx4f to 32 on
+BUFx6f, whose larger inputs loaded the nets above them. Release 1.1's
+leaves come back in commit 23b0b84. The sign-off was stopped after the
+slack check so that run 40 of that commit could start; gatesim, power,
+drop, DRC, clocks and goals did not run on run 39.
+
+The project's scripts passed on run 39 but for the routed layout rules,
+which failed the placed cell limit (103,008 against 100,000) before they
+could read a pending row; hold at FF read +3.0 ps there. The clock figure
+script listed the mean arrival, 407.0 ps at SS. The placed cell count is
+now listed in ``signoff/pending`` with its best figure (98,852, runs 36
+and 38) and its cause.
+
+Run 40 (commit 23b0b84) was started in the same clone after ``git pull``,
+from the clock tree stage, when this record was written.
