@@ -182,6 +182,16 @@ dict for {name original} $swapped {
 }
 puts "Vt slew: $slow_swaps swaps taken back over $vt_slew_ceiling ps"
 
+# Where the rounds leave a floor missed with no swap near the path, as on
+# run 40 (3.55 ps against a floor of 3.60), every swap is taken back
+if {[slack_ps max] < $setup_floor || [slack_ps min] < $hold_floor} {
+    dict for {name original} $swapped {
+        [$block findInst $name] swapMaster $original
+    }
+    puts "Vt: floor missed after the rounds, all [dict size $swapped] swaps taken back"
+    set swapped {}
+}
+
 set setup_after [slack_ps max]
 set hold_after  [slack_ps min]
 if {$setup_after < $setup_floor || $hold_after < $hold_floor} {
