@@ -23,17 +23,6 @@ report_worst_slack -min >> $reports/eco_before.rpt
 # slews up to 5% above this extraction (run 18: 332 ps for 315 ps, against
 # 320), so the session holds a tighter limit.
 set_max_transition $eco_slew_limit [current_design]
-# The scan enable tree's nets carry no transition in any timed mode, so the
-# repair sizes them for area alone: run 40's put a BUFx2 on a top net that
-# drove two held tree buffers 100 um away, and sign-off read 394 ps of slew
-# there. Its cells are held since the tree stage, and its nets from here on.
-foreach inst [$block getInsts] {
-    if {[string match scan_enable* [$inst getName]]} {
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
-}
-[[$block findBTerm scan_en] getNet] setDoNotTouch 1
-
 hook_routed_repair $platform/rcx_patterns.rules $eco_setup_margin $eco_hold_margin \
     $eco_slew_margin $eco_cap_margin
 
