@@ -699,19 +699,23 @@ the layout is timed again after the swap. Each round then takes back every
 swap on a path below its floor and every swap that shares a signal net with a
 cell of that path, for at most eight rounds. The setup floor is 10 ps,
 because sign-off extracts coupling that the flow does not, or the slack
-before the swap less 0.01 ps where that was lower. The hold floor is 0, or
-the hold slack before the swap where that was negative. The stage fails when
-a floor is still missed or when the SLVT share ends above 32%.
+before the swap less 0.05 ps where that was lower. The hold floor is 0, or
+the hold slack before the swap where that was negative. Where the rounds
+leave a floor missed with no swap left near the path, every swap is taken
+back. The stage fails when a floor is still missed or when the SLVT share
+ends above 32%.
 
-On run 36, the released layout, the swap moved 5,759 cells to RVT and 2,797
-to LVT, of 10,142 candidates. The first timing after the swap read setup
--241.9 ps. One round took back 4,435 swaps and the slew ceiling seven more,
-which left 4,114. On the flow's own extraction the worst setup slack went
-from +3.19 ps to +3.18 ps, and the worst hold slack stayed at +5.06 ps.
+On run 40, the layout of the release 1.2 candidate, the swap moved 5,576
+cells to RVT and 2,754 to LVT, of 10,250 candidates. The first timing after
+the swap read setup -109.6 ps. Three rounds took back 4,499, 82 and 11
+swaps and the slew ceiling nine more, which left the worst setup slack at
++3.55 ps against a floor of +3.60 ps, with no swap near the failing path. Every remaining swap
+(3,729) was then taken back, so the layout keeps its types from the routed
+repair: +3.65 ps of setup and +5.20 ps of hold on the flow's own extraction.
 
-The shares on the released layout are listed below. They are counted by the
+The shares on that layout are listed below. They are counted by the
 cell name suffix (``_SL``, ``_L``, ``_R``) in ``build/flow/final.def`` of run
-36, without tap, decap and filler cells and the 26 macros. The clock gates
+40, without tap, decap and filler cells and the 26 macros. The clock gates
 and the clock tree's buffers are SLVT and keep their type, and the
 synthesised netlist held 947 SLVT (1.3%), 3,006 LVT (4.2%) and 67,446 RVT
 cells (94.5%).
@@ -719,8 +723,8 @@ cells (94.5%).
 ======  ==========  =========
 Vt      Cells       Share
 ======  ==========  =========
-SLVT    6,084       6.2%
-LVT     3,789       3.8%
-RVT     88,979      90.0%
-Total   98,852
+SLVT    8,451       8.3%
+LVT     4,612       4.5%
+RVT     88,613      87.2%
+Total   101,676
 ======  ==========

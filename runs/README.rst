@@ -17,7 +17,9 @@ is global-route overflow. Flow area is the flow's own report of cell and
 macro area at that stage, and cell area is sign-off's ``cell_area_um2``,
 standard cells alone. A run marked trial ran from the working tree on
 the way to the commits that its record names. The sign-off rows of runs 22
-and 23 come from the slack and electrical checks alone.
+and 23 come from the slack and electrical checks alone. The sign-off rows
+of runs 38 to 41 give the slack check's verdict (setup and hold at every
+corner in both modes); their other checks are in r13_release_1_2.
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flow area    Cell area    Record
@@ -93,6 +95,15 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flo
 37   0185d38   eco (Vt)    -3.82      --          +5.09     --        0      --           --           r13_release_1_2
 38   8231ebe   eco (Vt)    +3.18      0           +5.06     --        0      --           --           r13_release_1_2
 38   8231ebe   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
+39   e1843c0   route       -24.36     -45         +2.46     0         0      51,398       --           r13_release_1_2
+39   e1843c0   eco (Vt)    +10.23     0           +5.05     --        0      --           --           r13_release_1_2
+39   e1843c0   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
+40   bc38aa1   cts         +10.76     0           +2.26     --        --     51,006       --           r13_release_1_2
+40   bc38aa1   route       +4.53      0           +0.35     0         0      51,231       --           r13_release_1_2
+40   bc38aa1   eco (Vt)    +3.65      0           +5.20     --        0      --           --           r13_release_1_2
+40   bc38aa1   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
+41   92fa291   eco (Vt)    +6.42      0           +5.23     --        0      --           --           r13_release_1_2
+41   92fa291   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.

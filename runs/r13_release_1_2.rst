@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. r13_release_1_2.rst : runs 25 to 36, power and cell recovery, release 1.2
+.. r13_release_1_2.rst : runs 25 to 41, power and cell recovery, release 1.2
 .. ===========================================================================
 
-==========================================================
-Runs 25 to 36: power, clock tree and cell count, release 1.2
-==========================================================
+=============================================================
+Runs 25 to 41: power, clock tree and cell count, release 1.2
+=============================================================
 
 1. Where the power and the cells went
 =====================================
@@ -124,7 +124,7 @@ exactly, stage by stage, in runs 36 and 38 at eight threads.
 3. Clock tree, repair buffers and hold cells
 ============================================
 
-The clock tree of run 38 has nine cells from the port to a register: a
+The clock tree of run 40 has nine cells from the port to a register: a
 repeater beside the pin, the root, one repeater, four tile levels, the leaf
 and the clock gate copy. It is listed below by level at SS, from
 ``make cell-groups`` on the final layout.
@@ -132,81 +132,80 @@ and the clock gate copy. It is listed below by level at SS, from
 =====  =====  ======  ===========  =========================================
 Level  Cells  Loads   Arrival ps   Cells by master
 =====  =====  ======  ===========  =========================================
-1      1      1       36.0         BUFx16f (beside the pin)
-2      1      2       74.5         BUFx16f (root)
-3      2      2       148.4        BUFx16f (repeaters)
-4      2      8       183.0        BUFx16f
-5      8      47      239.8        BUFx16f
-6      47     94      283.0        BUFx12
-7      68     239     309.2        BUFx12
-8      239    2,379   350.2        113 BUFx4, 113 BUFx8, 13 BUFx12
-9      2,379  43,722  390.5        2,299 ICGx2 to ICGx5, 80 BUFx4 (groups)
+1      1      1       35.4         BUFx16f (beside the pin)
+2      1      2       77.1         BUFx16f (root)
+3      2      2       145.9        BUFx16f (repeaters)
+4      2      8       178.4        BUFx16f
+5      8      47      235.3        BUFx16f
+6      47     94      280.5        BUFx12
+7      68     240     306.6        BUFx12
+8      240    2,375   347.9        124 BUFx4, 101 BUFx8, 15 BUFx12
+9      2,375  43,722  387.9        2,299 ICGx2 to ICGx5, 76 BUFx4 (groups)
 =====  =====  ======  ===========  =========================================
 
-The upper three levels take 148 ps to cover 200 um, where the builder's
-tree took 48 ps to its second level. The root's repeaters stand 74 ps apart,
+The upper three levels take 146 ps to cover 200 um, where the builder's
+tree took 48 ps to its second level. The root's repeaters stand 69 ps apart,
 since the legaliser moved them out of the macro band.
 
 The before-and-after figures of the three groups that the flow adds are
-listed below, for run 24 and run 38 (whose stages up to the functional ECO
-equal run 36's).
+listed below, for run 24 and run 40.
 
 =========================================  ========  ========
-Figure                                     Run 24    Run 38
+Figure                                     Run 24    Run 40
 =========================================  ========  ========
-Clock tree buffers                         1,651     488
+Clock tree buffers                         1,651     484
 Clock gates and copies                     1,854     2,299
-Setup repair buffers                       11,264    3,511
-Slew and length buffers                    1,005     5,029
-Hold cells on register data inputs         13,174    5,917
-of them behind the north ports             4,245     3,639
-Hold cells on scan inputs                  4,335     1,590
+Setup repair buffers                       11,264    3,430
+Slew and length buffers                    1,005     5,056
+Hold cells on register data inputs         13,174    8,037
+of them behind the north ports             4,245     4,512
+Hold cells on scan inputs                  4,335     1,490
 Hold cells on output ports                 824       0
-Hold cells on other logic and macros       840       1,360
-Hold cells added by the shift-mode ECO     2,130     1,308
-Placed standard cells                      113,208   98,852
+Hold cells on other logic and macros       840       2,232
+Hold cells added by the shift-mode passes  2,130     1,191
+Placed standard cells                      113,208   101,676
 =========================================  ========  ========
 
 The stage pairs within a lane took 1,697 hold cells at most before (lane
-0's input to S1) and 223 after (lane 1's S3 to S4). The copies of adjacent
+0's input to S1) and 287 after (lane 1's S3 to S4). The copies of adjacent
 stages in one region stand at the centres of nearly the same registers, so
 they mostly fall into one leaf tile and share the tree down to the leaf.
 Where their tiles part they do not: lane 0's S6 to S7 at bit 829 parts at
 the second tile level, 49 ps apart at FF. The north input
-registers keep 1,815 and 1,824 in the two lanes, because the input budget's
+registers keep 2,567 and 1,945 in the two lanes, because the input budget's
 minimum of 0 ps meets the mean arrival, with 5% derate on the register's
 clock path. The setup repair buffers fell with placement's own buffers,
 and the slew and length buffers rose by 4,000 where setup repair had sized
-drivers down. Their trees are shallower: 1,379 of depth one and 1,453 of
-depth two, 358 deeper.
+drivers down. Their trees are shallower: 1,415 of depth one and 1,357 of
+depth two, 658 deeper.
 
 3.1 Routed against the estimate
 -------------------------------
 
 The worst setup slack of each path class at the clock tree stage and after
-routing, both in the flow's own timing, is listed below for run 38 (ps).
+routing, both in the flow's own timing, is listed below for run 40 (ps).
 
 =========================  ==========  ======  ======
 Class                      Tree stage  Routed  Change
 =========================  ==========  ======  ======
-north ports to S0          14.1        20.0    +5.9
-south ready to output      41.8        1.9     -39.9
-table reads                94.9        43.2    -51.7
-table writes               52.4        28.5    -23.9
-registers within clk       3.8         16.3    +12.4
-S14 to south ports         136.3       42.7    -93.5
-ready to north ports       146.4       84.3    -62.1
+north ports to S0          10.8        25.4    +14.7
+south ready to output      42.0        4.5     -37.4
+table reads                93.0        63.1    -29.8
+table writes               70.1        36.1    -33.9
+registers within clk       20.8        10.0    -10.8
+S14 to south ports         124.2       60.2    -64.0
+ready to north ports       124.6       72.4    -52.2
 =========================  ==========  ======  ======
 
 The two binding classes, registers within ``clk`` and the north ports,
-route within 13 ps of the estimate. The others lie 24 to 94 ps away, far
-outside the 20 ps that runs 22 to 24 held, and keep 1.9 to 84 ps. The cause
+route within 15 ps of the estimate. The others lie 30 to 64 ps away, far
+outside the 20 ps that runs 22 to 24 held, and keep 4.5 to 72 ps. The cause
 is the tile tree's estimate: the tree stage reads the mean arrival as 292 ps
 and the routed layout as 400 ps at SS, and the macros and the port-side
 registers, whose clocks enter the tree at different levels, gain or lose
 against the registers they meet. This item stays open.
 
-4. Release runs 36 to 38
+4. Release runs 36 to 40
 ========================
 
 Run 36 started from a fresh clone of commit e8ce0af with an empty build
@@ -292,5 +291,70 @@ script listed the mean arrival, 407.0 ps at SS. The placed cell count is
 now listed in ``signoff/pending`` with its best figure (98,852, runs 36
 and 38) and its cause.
 
-Run 40 (commit 23b0b84) was started in the same clone after ``git pull``,
-from the clock tree stage, when this record was written.
+Run 40 (commit 23b0b84, then bc38aa1) ran in the same clone after ``git
+pull``, from the clock tree stage. Its first functional ECO stopped in the
+threshold voltage swap: three rounds left setup at +3.55 ps against a floor
+of +3.60 ps, and the fourth found no swap near the failing path. The swap
+now takes every swap back in that case (commit bc38aa1), and the stage ran
+again and kept none (setup +3.65 ps, hold +5.20 ps in the flow's timing).
+The route stage started at +4.53 ps this time, and the layout placed
+101,676 cells, listed against the limit.
+
+Run 40's sign-off passed lock, size, design, placement, structure, bench,
+coverage, grid, macros, mutants, equiv (6 of 6), crossings, parasitics,
+corners, slack (36 of 36), LVS and rtl (7 of 7). It failed electrical at
+the same three pins as run 39 (393.5 ps at ``scan_enable51592/A``), so
+release 1.1's scan enable leaves, which commit 23b0b84 had brought back,
+were not the cause. The net in question is driven by ``load_slew69897``, a
+BUFx2 that the functional ECO's routed repair put on a top net of the scan
+enable tree, 100 um from the two held BUFx12f tree buffers it drives. No
+timed mode sees a transition on those nets, so the repair sized the new
+buffer for area. The tree's cells have been held since the tree stage; the
+ECO then held its nets too (commit 92fa291), which run 41 shows was
+wrong. Run 40's sign-off was still in its gate-level simulation when this
+record was written, so its power, drop, DRC, clock and goal checks are not
+recorded here.
+
+The project's scripts of ``make signoff`` all passed or listed on run 40:
+the floorplan and scan rules, the routed layout rules (placed cells listed,
+hold at FF +0.1 ps, setup +4.4 ps in both modes), bumps, the shift through
+all 32 chains, the four-state check, the bound assertions and the clock
+report. The clock figure script listed the mean arrival, 399.1 ps at SS
+(232.7 ps at FF).
+
+5. Run 41 and what stays open
+=============================
+
+Run 41 is commit 92fa291, built in a third clone from run 40's stages up to
+the shift ECO, since only the functional ECO's inputs changed. The
+functional ECO ended at +6.42 ps of setup and +5.23 ps of hold with 3,598
+swaps kept, and no repair buffer stands on a scan enable net. Its
+``--only electrical,slack`` run passed slack (36 of 36) and failed
+electrical much worse::
+
+    fail slew/func/SS: 9 pins over; worst scan_enable51592/A 2.11 ns
+    (at most 0.32), scan_enable51588/A 2.055 ns (at most 0.32)
+
+The held nets include the ``scan_en`` port net, which drives the tree's
+six top buffers across the whole die and needs the repair's buffers. The
+change was taken back (commit 68d99d7), so that commit builds run 40's
+layout, and the slew of run 40 is listed in ``signoff/pending``. The fix to
+run is a strong buffer at the ``scan_en`` pin, built with the tree, and
+the tree's inner nets held from the tree stage on.
+
+Release 1.2 is therefore not signed off. Its candidate, run 40, passes
+every sign-off check that ran but electrical, where three scan enable
+inputs read 393.5 ps against 320 ps, and no run of the final commit has
+been through the whole sign-off. The last CI runs
+(commits f53f339 and bc38aa1) were stopped by the memory guard that kept
+the sign-off runs alive; the last whole CI run that passed is that of
+release 1.1 (commit af659ff). Release 1.1 (run 24) stays the signed-off
+release.
+
+The project's goals are listed in ``signoff/pending`` with their best
+figures: power 245.3 mW (run 32; the limit is the flops' 103 mW and the
+gates that now drive them), the clk mean arrival 370.9 ps at SS (run 31;
+the routed upper nets of the tile tree and the macro band), and placed
+cells 98,852 (runs 36 and 38; the routed repair's variance of about 4,000
+cells near the limit). The routed-against-estimate table by class is open
+(section 3.1).
