@@ -311,9 +311,12 @@ enable tree, 100 um from the two held BUFx12f tree buffers it drives. No
 timed mode sees a transition on those nets, so the repair sized the new
 buffer for area. The tree's cells have been held since the tree stage; the
 ECO then held its nets too (commit 92fa291), which run 41 shows was
-wrong. Run 40's sign-off was still in its gate-level simulation when this
-record was written, so its power, drop, DRC, clock and goal checks are not
-recorded here.
+wrong. Later in run 40's sign-off, gatesim (16 of 16), power, DRC and the
+drop check (ir, 2 of 2) passed; its clock and goal checks had not ended
+when this record was written. Its per-instance power file sums to
+177.85 mW of cells, which with the specification's 68.0 mW of macros is
+245.9 mW (estimate, summed here from that file; sign-off's own figure was
+not yet printed), against 253.98 mW for run 24 summed the same way.
 
 The project's scripts of ``make signoff`` all passed or listed on run 40:
 the floorplan and scan rules, the routed layout rules (placed cells listed,
