@@ -183,11 +183,68 @@ set scan_buffers [buffer_tree $scan_sinks $scan_enable_fanouts $scan_enable_buff
 puts "Scan enable: [llength $scan_buffers] buffers over [llength $scan_sinks] pins"
 
 # No timed mode sees a transition on these nets, so every later repair would
-# size them for area alone: the ECOs of runs 13 and 14 turned the driver of six
-# BUFx12f across the band into a BUFx2, and the slew there read 527 ps.
+# size them for area alone: the ECOs of runs 13 and 14 turned the driver of
+# six BUFx12f across the band into a BUFx2 (527 ps of slew), and run 40's
+# routed repair put a BUFx2 on the port net (393 ps). The port therefore
+# drives one strong buffer beside its pin, the nets below it are repaired
+# here with scan_en free and to a margin while every other net is held, and
+# the tree's cells and nets are held from here on.
+set pin_box [[lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0] getBox]
+set loads {}
+foreach pin [$scan_enable getITerms] {
+    lappend loads [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+}
+set root [insert_buffer -buffer_cell $scan_enable_root_buffer -load_pins $loads \
+              -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}] \
+                             [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]] \
+              -buffer_name scan_enable_root -net_name scan_enable_root]
+set root [$block findInst [get_full_name $root]]
+$root setDoNotTouch 1
 foreach inst $scan_buffers {
     $inst setDoNotTouch 1
 }
+detailed_placement
+
+set tree_nets [dict create [[$root findITerm Y] getNet] 1]
+foreach inst $scan_buffers {
+    dict set tree_nets [[$inst findITerm Y] getNet] 1
+}
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial] || [dict exists $tree_nets $net]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+# The extraction rules leave nets longer than about 160 um unestimated, and
+# such a net reads as its pins alone, so this repair times on the layer
+# values. The rules come back after it.
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+repair_design -slew_margin $scan_enable_slew_margin -cap_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+hook_estimate_rules $platform/rcx_patterns.rules
+foreach net $held {
+    $net setDoNotTouch 0
+}
+
+set pending [list [[$root findITerm Y] getNet]]
+set tree_cells 0
+$scan_enable setDoNotTouch 1
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    $net setDoNotTouch 1
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend pending [[$inst findITerm Y] getNet]
+        incr tree_cells
+    }
+}
+puts "Scan enable: root [$root getName] and $tree_cells cells below it held"
 
 detailed_placement
 estimate_parasitics -placement

@@ -32,6 +32,13 @@ set scan_enable_leaf_span 60
 # net still drove 211 um and read 336 ps of slew at sign-off (run 21)
 set scan_enable_upper_span 150
 
+# The port's buffer, and the slew and load margin (percent) of the repair
+# on the tree's nets, which no later repair sees. Sign-off read routed slews
+# up to 5% above the extraction (run 18), and placement estimates
+# differ further on nets across the macro band.
+set scan_enable_root_buffer  BUFx16f_ASAP7_75t_R
+set scan_enable_slew_margin  25
+
 # No gate copy drives more than this many registers, so that it needs no
 # buffer behind it
 set gate_copy_limit      48
