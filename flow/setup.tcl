@@ -89,14 +89,15 @@ proc read_constraints {{parasitics none}} {
     if {[llength [info procs hook_estimate_rules]]} {
         hook_estimate_rules $platform/rcx_patterns.rules
     }
+    # Without the routing layers the rules left four nets in five of the
+    # placed design unestimated, and those were timed by their pins alone
+    # (run 40's placed design); with them, about one in a thousand
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
     switch -- $parasitics {
         none           {}
         placement      { estimate_parasitics -placement }
         global_routing { estimate_parasitics -global_routing }
-        extracted {
-            set_routing_layers -signal $::signal_layers -clock $::clock_layers
-            read_extraction
-        }
+        extracted      { read_extraction }
         default        { error "unknown parasitics $parasitics" }
     }
     read_sdc $::env(FLOW_SDC)
