@@ -91,8 +91,11 @@ proc read_constraints {{parasitics none}} {
     }
     # Without the routing layers the rules left four nets in five of the
     # placed design unestimated, and those were timed by their pins alone
-    # (run 40's placed design); with them, about one in a thousand
-    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    # (run 40's placed design); with them, about one in a thousand. The
+    # netlist has no tracks before the floorplan makes them.
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    }
     switch -- $parasitics {
         none           {}
         placement      { estimate_parasitics -placement }
