@@ -207,7 +207,8 @@ proc restitch_by_clock {count} {
         if {$inversions % 2} {
             set last [lindex $chain end]
             set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $scan_tail_inverter] "scan_tail_$index"]
-            set inverted [odb::dbNet_create $block "scan_tail_$index"]
+            # A net and a cell of one name break the written netlist
+            set inverted [odb::dbNet_create $block "scan_tail_${index}_net"]
             [$inverter findITerm A] connect $source
             [$inverter findITerm Y] connect $inverted
             $inverter setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
