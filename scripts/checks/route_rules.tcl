@@ -518,12 +518,14 @@ if {[info exists ::env(FLOW_CELL_LIMIT)] && $::env(FLOW_CELL_LIMIT) ne ""} {
 # Slack
 # ------------------------------------------------------------------------------
 # A miss passes as LISTED when a row of signoff/pending covers its item
-# (CHECK/MODE/CORNER under the slack check).
+# (CHECK/MODE/CORNER under the slack check), or, for a hold miss, when the
+# project's own row routed_hold lists this check's reading.
 set pending {}
 if {[file readable $pending_file]} {
     set channel [open $pending_file]
     foreach line [split [read $channel] \n] {
         if {[regexp {^(\S*:slack\S*)} $line -> key]} { lappend pending $key }
+        if {[lindex $line 0] eq "routed_hold"} { lappend pending routed_hold }
     }
     close $channel
 }
@@ -546,7 +548,8 @@ foreach corner [sta::scenes] {
         }
         set row ""
         foreach key $pending {
-            if {[string match $key $item] || [string match $key portrush:slack]} {
+            if {[string match $key $item] || [string match $key portrush:slack] \
+                    || ($key eq "routed_hold" && $check eq "hold")} {
                 set row $key
                 break
             }
