@@ -655,8 +655,9 @@ registers without a gate, a buffer for each group of up to 24 registers.
 
 Each clock gate is copied into every region of about 200 gated registers
 where it has registers, and again where its registers there are more than
-48, and drives them without a buffer behind it (``ICGx2`` to ``ICGx5`` by
-count). A ``clk`` register therefore lies nine cells below the port: a
+48 or spread over more than 40 um (width plus height), and drives them
+without a buffer behind it (``ICGx2`` to ``ICGx5`` by count). The extent
+bound keeps the clock slew at the registers within sign-off's 60 ps at TT. A ``clk`` register therefore lies nine cells below the port: a
 repeater beside the pin, the root, one repeater, four tile levels, the leaf
 and its clock gate.
 The 26 macros hang on their own buffers, fed two levels above the nearest

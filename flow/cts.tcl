@@ -40,7 +40,8 @@ foreach inst [$block getInsts] {
 # about gate_region_size registers where it has registers, so that the
 # stages of one region part only at the tree's leaves, and again where its
 # registers there are more than gate_copy_limit, so that it needs no buffer
-# behind it.
+# behind it, or span more than gate_copy_span um, so that their clock slew
+# stays within the limit.
 set gated {}
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -59,7 +60,8 @@ foreach region [split_by_place $gated $gate_region_size] {
     }
     set parts {}
     dict for {gate group} $members {
-        foreach part [split_by_place $group $gate_copy_limit] {
+        foreach part [split_by_place $group $gate_copy_limit \
+                          [expr {round($gate_copy_span * [$block getDbUnitsPerMicron])}]] {
             lappend parts $gate $part
         }
     }

@@ -43,6 +43,11 @@ set scan_enable_slew_margin  25
 # buffer behind it
 set gate_copy_limit      48
 
+# nor do its registers span more than this (um, width plus height): copies
+# whose registers spread over 80 to 160 um drove them at up to 133 ps of
+# clock slew at TT, against sign-off's 60 ps (run 44)
+set gate_copy_span       40
+
 # Inverter that restores a scan_out's polarity where a chain's tail stops
 # behind an odd count of shared inverters
 set scan_tail_inverter   INVx2_ASAP7_75t_R
