@@ -18,8 +18,10 @@ macro area at that stage, and cell area is sign-off's ``cell_area_um2``,
 standard cells alone. A run marked trial ran from the working tree on
 the way to the commits that its record names. The sign-off rows of runs 22
 and 23 come from the slack and electrical checks alone. The sign-off rows
-of runs 38 to 41 give the slack check's verdict (setup and hold at every
-corner in both modes); their other checks are in r13_release_1_2.
+of runs 38 to 42 give the slack check's verdict (setup and hold at every
+corner in both modes); their other checks are in r13_release_1_2. Run 44's
+sign-off row gives the figures of its whole sign-off (SIGNOFF FAIL on clock
+slew, r13_release_1_2).
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flow area    Cell area    Record
@@ -104,6 +106,22 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flo
 40   bc38aa1   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
 41   92fa291   eco (Vt)    +6.42      0           +5.23     --        0      --           --           r13_release_1_2
 41   92fa291   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
+42   d9696cc   placement   +22.64     0           +0.36     --        --     49,704       --           r13_release_1_2
+42   d9696cc   cts         +0.56      0           +3.02     --        --     50,963       --           r13_release_1_2
+42   d9696cc   route       +10.49     0           -0.40     0         0      51,305       --           r13_release_1_2
+42   d9696cc   eco (Vt)    +14.87     0           +5.03     --        0      --           --           r13_release_1_2
+42   d9696cc   sign-off    pass       0           pass      --        --     --           --           r13_release_1_2
+43   964ba1b   cts         +8.63      0           +0.79     --        --     50,929       --           r13_release_1_2
+43   964ba1b   route       +13.73     0           +0.02     0         0      51,233       --           r13_release_1_2
+43   964ba1b   eco (Vt)    +7.85      0           +5.20     --        0      --           --           r13_release_1_2
+44   07130a5   placement   +22.64     0           +0.36     --        --     49,704       --           r13_release_1_2
+44   07130a5   cts         +0.56      0           +3.02     --        --     50,963       --           r13_release_1_2
+44   07130a5   route       +10.49     0           -0.40     0         0      51,305       --           r13_release_1_2
+44   07130a5   eco (Vt)    +14.87     0           +5.03     --        0      --           --           r13_release_1_2
+44   07130a5   sign-off    +21.0      0           +0.72     --        0      --           21,646       r13_release_1_2
+45   trial     cts         -59.21     -109        +3.85     --        --     51,070       --           r13_release_1_2
+45   trial     route       +20.31     0           +4.62     0         0      51,328       --           r13_release_1_2
+45   trial     eco (Vt)    +11.19     0           +5.54     --        0      --           --           r13_release_1_2
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.

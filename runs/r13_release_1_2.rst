@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r13_release_1_2.rst : runs 25 to 41, power and cell recovery, release 1.2
+.. r13_release_1_2.rst : runs 25 to 44, power and cell recovery, release 1.2
 .. ===========================================================================
 
 =============================================================
-Runs 25 to 41: power, clock tree and cell count, release 1.2
+Runs 25 to 44: power, clock tree and cell count, release 1.2
 =============================================================
 
 1. Where the power and the cells went
@@ -361,3 +361,199 @@ the routed upper nets of the tile tree and the macro band), and placed
 cells 98,852 (runs 36 and 38; the routed repair's variance of about 4,000
 cells near the limit). The routed-against-estimate table by class is open
 (section 3.1).
+
+6. Runs 42 to 44: the scan enable root and the placed estimate
+===============================================================
+
+The fix named above puts a BUFx16f beside the ``scan_en`` pin, in front of
+the tree's eight top buffers, which stand 300 to 400 um away across both
+strips. The first trial of it repaired nothing at the tree stage, and the
+cause was in the estimate rather than in the tree. With ``scan_en`` free,
+the slews at the top buffers read 25 ps there, the value of a net with no
+wire, and 1,720 to 1,870 ps once the database was loaded again. The
+extraction rules that the estimate follows leave a net unestimated when no
+routing layers are set, and the timer then times it by its pins alone.
+On run 40's placed database, 3,235 of 4,010 sampled nets read so (a load
+slew equal to its driver's), 253 of 4,631 on its tree stage database, and
+5 of 4,010 with the routing layers set, all of them longer than 160 um.
+Placement and the tree stage's limit repair had worked against wires that
+they could not see.
+
+Two changes followed. The routing layers are set before every estimate
+(commits 4032ff2 and d9696cc, the second since the netlist stage has no
+tracks yet), and the scan enable nets are repaired at the tree stage with
+``scan_en`` free, on the layer values rather than the rules, to a 25%
+margin, while every other net is held; the tree's cells and nets are held
+from there on (commit 964ba1b). That repair put five buffers on the root's
+net.
+
+Run 43 was the scan enable change alone, from run 40's placement in a
+working copy: the route stage started at +13.7 ps, and the functional ECO
+ended at +7.85 ps of setup and +5.20 ps of hold with 101,209 cells. It was
+not signed off, since run 42 carried both changes.
+
+Run 42 is commit d9696cc, built with ``make`` from a fresh clone with an
+empty build folder in 17 minutes. With the placed estimate in force,
+placement ended at +22.6 ps, the tree stage at +0.6 ps, the route stage
+at +10.5 ps and the functional ECO at +14.87 ps of setup and +5.03 ps of
+hold, keeping 2,147 threshold voltage swaps. Its sign-off passed
+electrical with no slew over the limit, so the pending slew row was
+removed (commit 07130a5), and passed slack (36 of 36). It failed every
+check that reads the netlist::
+
+    ERROR: Cannot add cell `\scan_tail_3' because a signal with the same
+    name was already created
+
+Chain 3's tail needed the polarity inverter of commit e1843c0, whose
+output net had the inverter's own name. The net is now
+``scan_tail_3_net`` (commit 7f98e8e), and the sign-off was stopped.
+
+Run 44 is commit 07130a5, built from a fresh clone with an empty build
+folder: ``make`` took 21 minutes and gave run 42's layout stage by stage,
+with the net renamed. Its stage figures are listed below, in the flow's
+own timing (ps).
+
+==========  =========  ========  ===========
+Stage       Setup      Hold      Flow area
+==========  =========  ========  ===========
+placement   +22.64     +0.36     49,704
+cts         +0.56      +3.02     50,963
+route       +10.49     -0.40     51,305
+eco (Vt)    +14.87     +5.03     --
+eco_scan    --         +5.04     --
+==========  =========  ========  ===========
+
+The route stage's global route left no overflow (84 edges over the
+adjusted capacity, each with free tracks), and detailed routing ended with
+no violation. The worst setup slack of each class at the tree stage and
+after routing is listed below for run 44 (ps), as section 3.1 lists run 40.
+
+=========================  ==========  ======  ======
+Class                      Tree stage  Routed  Change
+=========================  ==========  ======  ======
+north ports to S0          0.6         10.5    +9.9
+south ready to output      24.9        25.1    +0.2
+table reads                50.4        77.0    +26.6
+table writes               56.3        67.0    +10.7
+registers within clk       17.7        29.4    +11.8
+S14 to south ports         64.3        64.3    -0.1
+ready to north ports       92.3        60.3    -32.0
+=========================  ==========  ======  ======
+
+Five of the seven classes now route within 12 ps of the estimate, against
+two in run 40. The table reads gain 27 ps and the ready outputs lose 32,
+so the 20 ps aim is met for five classes and stays open for those two.
+
+Run 44's ``make signoff`` ran 157 minutes. The sign-off command ended::
+
+    SIGNOFF FAIL portrush (not signed off): 26 passed; failed: clocks;
+    open: goals
+
+Lock, size, design, placement, bench, structure, coverage, grid, macros,
+mutants, ``equiv`` (6 of 6), crossings, parasitics, electrical (13 of 13,
+with no slew over the limit behind the scan enable root), corners, slack
+(36 of 36), LVS, ``rtl`` (7 of 7), gatesim (16 of 16), DRC, routing, power,
+ir, exceptions, constrained and sdc passed. The worst setup slack was
++21.0 ps at SS (``ing0_valid`` to a lane 0 input register) and the worst
+hold slack +0.72 ps at FF (``u_lane0.u_stage3.stored[1007]`` to
+``u_stage4``), in both modes. The drop at peak was 1.93% on VDD and 1.74%
+on VSS (estimates). The goals check listed power at 245.35 mW against the
+project's 240 mW (estimate). The clocks check failed on clock slew at TT::
+
+    fail slew/func/TT: 132.75 ps (at most 60),
+    u_lane0.u_stage9.stored[75]$_DFF_P_/CLK; 905 of 43928 pins over
+
+and the same in ``shift``; its port windows passed (24.4 ps at SS against
+35.7). Run 40's clocks check had not ended when its record was written, so
+this is the first reading of the tile tree's clock slew at sign-off. The
+clock gate copies drive their registers without a buffer, and a copy's
+registers are bounded in count (48) but not in extent. In the flow's own
+timing of the same layout, 62 copies drive registers spread over 80 to
+160 um (width plus height), and these hold the clock pins over the limit:
+the worst, an ICGx2 driving seven registers over 118 um, read 190 ps at SS.
+Of the 2,569 copies and leaf buffers below 60 um, two read over 84 ps at SS,
+which is about the TT limit at the ratio of this path. The item is listed
+in ``signoff/pending``.
+
+The project's scripts of ``make signoff`` all passed or listed: the
+floorplan and scan rules, bumps, the shift through all 32 chains, the
+four-state check, the bound assertions and the clock report. The routed
+layout rules listed the placed cell count (100,542) and read hold at FF
+at -2.1 ps in both modes on their own extraction, where sign-off passed
+every hold item; CI of commit 07130a5 stopped on that reading, and it is
+now listed in ``signoff/pending`` as ``routed_hold`` with the three
+readings (commit 835f033). The clock figure script listed the clk mean
+arrival at 339.6 ps at SS (189.4 ps at FF), against 369.8 and 237.6 for
+run 24 and 399.1 and 232.7 for run 40.
+
+Run 44's cells and power by group, from ``make cell-groups`` on its layout
+with its sign-off's per-instance power, are listed below beside run 24's.
+
+==================================  ========  ==========  ========  ==========
+Group                               Run 24    Power (mW)  Run 44    Power (mW)
+==================================  ========  ==========  ========  ==========
+Flops                               43,928    100.93      43,928    102.95
+Clock gates and their copies        1,854     9.06        2,308     21.81
+Synthesised logic and inverters     26,901    12.99       27,277    12.94
+Slew and length buffers             1,005     2.88        4,191     10.76
+Clock tree buffers                  1,651     27.35       464       9.06
+Setup repair buffers                11,264    17.51       5,856     7.74
+Macro pins                          26        7.40        26        6.65
+Port buffers                        4,525     2.79        4,529     3.09
+Hold cells                          19,173    5.07        8,941     2.35
+Scan enable tree                    2,381     0.00        2,387     0.00
+Clock gate enables                  526       0.00        661       0.01
+Standard cells                      113,208               100,542
+==================================  ========  ==========  ========  ==========
+
+The cells sum to 177.35 mW, and with the specification's 68.0 mW of
+macros to 245.35 mW (estimate), against 253.98 mW for run 24. The hold
+cells split into 7,796 on register data inputs (4,825 of them behind the
+north ports), 394 on scan inputs and 751 on other logic and macro pins,
+against 13,174, 4,335 and 1,664 in run 24. Of the slew and length
+buffers, 2,694 stand behind register outputs: SDFHx1 flops driving the
+window across the band and to the next stage's logic. The clk tree by
+level at SS, in the same script's timing, is listed below.
+
+=====  =====  ======  ===========  =========================================
+Level  Cells  Loads   Arrival ps   Cells by master
+=====  =====  ======  ===========  =========================================
+1      1      1       26.8         BUFx16f (beside the pin)
+2      1      2       55.9         BUFx16f (root)
+3      2      2       90.6         BUFx16f (repeaters)
+4      2      8       122.4        BUFx16f
+5      8      45      180.9        BUFx16f
+6      45     90      224.8        BUFx12
+7      65     226     251.2        BUFx12
+8      225    2,387   291.8        78 BUFx4, 136 BUFx8, 11 BUFx12
+9      2,387  43,722  332.7        2,308 ICGx2 to ICGx5, 79 BUFx4 (groups)
+=====  =====  ======  ===========  =========================================
+
+The gates' arrival fell from 387.9 ps (run 40) to 332.7 ps in this
+script's timing, with the same tree settings and the estimate in force.
+
+Run 45 is commit 835f033 with the fix to run in the working tree, from
+run 44's placement: each clock gate copy is split again where its
+registers spread over more than 40 um, width plus height
+(``gate_copy_span``). The tree stage then made 2,553 gates where run 44 had
+2,387. The tree stage ended at -59.2 ps on an input path (``ing1_window[42]``
+through a delay cell that its hold step gave the port buffer), which the
+route stage mended (+20.3 ps); the functional ECO ended at +11.19 ps of
+setup and +5.54 ps of hold with 100,539 cells. Its ``--only
+clocks,slack,electrical`` run passed electrical (13 of 13) and slack (36
+of 36); its clocks check runs behind the same long exception audit as run
+44's and had not ended when this record was written. A timing session of
+its own, outside the project, read the register clock pins at TT on
+sign-off's TT parasitics of each layout: for run 44 it gave sign-off's
+figure exactly (132.75 ps, 905 pins over 60 ps), and for run 45 a worst
+of 51.47 ps with no pin over. The clock figure script read run 45's clk
+mean arrival at 366.0 ps at SS (209.8 ps at FF), 26 ps later than run 44,
+so the extent bound costs insertion delay. The change is committed (flow
+settings, ``gate_copy_span``) and the clock slew row stays in
+``signoff/pending`` until a whole sign-off of a fresh clone reads it.
+
+Release 1.2 is therefore not signed off. Release 1.1 (run 24) stays the
+signed-off release. The goals stay listed with their best figures: power
+245.3 mW (run 32; run 44 read 245.35 mW), the clk mean arrival 339.6 ps at
+SS (run 44), and placed cells 98,852 (runs 36 and 38; run 44 placed
+100,542).
