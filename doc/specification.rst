@@ -728,4 +728,4 @@ SLVT    8,451       8.3%
 LVT     4,612       4.5%
 RVT     88,613      87.2%
 Total   101,676
-======  ==========
+======  ==========  =========

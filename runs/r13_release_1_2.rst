@@ -557,3 +557,42 @@ signed-off release. The goals stay listed with their best figures: power
 245.3 mW (run 32; run 44 read 245.35 mW), the clk mean arrival 339.6 ps at
 SS (run 44), and placed cells 98,852 (runs 36 and 38; run 44 placed
 100,542).
+
+7. The job's targets and items
+==============================
+
+Each target and item of this work is listed below with its state after
+run 45.
+
+=================================  ==========================================
+Target or item                     State
+=================================  ==========================================
+Power on the workload, 240 mW      listed: best 245.3 mW (run 32), 245.35 mW
+                                   on run 44 (estimates); flops 103 mW and
+                                   the gates that drive them 22 mW
+clk mean arrival at SS, 280 ps     listed: best 339.6 ps (run 44); the upper
+                                   nets' routed delay and the macro band
+Port registers within 35.7 ps      met: 24.4 ps at SS (run 44, commit
+                                   07130a5)
+Placed standard cells, 100,000     listed: best 98,852 (runs 36 and 38);
+                                   100,542 on run 44
+Sign-off with the locked limits    not met: run 44 failed clock slew at TT,
+                                   fixed in commit b6018aa (run 45, trial)
+                                   without a whole sign-off yet
+Read lead, latency and rate        met: macros clocked about 105 ps ahead
+                                   of the lanes' registers at SS, 14 cycles,
+                                   1.4006 G passes/s (run 44)
+Breakdown of power and cells       recorded: sections 1, 3 and 6
+Lower clock tree                   built: nine cells from port to register,
+                                   464 buffers (run 44)
+Tree stage input path at -83.6 ps  open: run 44 ended the stage at +0.6 ps,
+                                   run 45 at -59.2 ps on ``ing1_window[42]``
+Repair buffers                     5,856 setup repair buffers for 11,264,
+                                   4,191 slew and length buffers for 1,005
+Routed against the estimate        five of seven classes within 12 ps, two
+                                   at 27 and 32 ps (run 44)
+Hold cells                         8,941 for 19,173: 7,796 functional data,
+                                   394 scan, 751 other (run 44)
+Release 1.2                        not signed off; release 1.1 stands
+CI from a fresh clone              passed at commit 835f033 (12 steps)
+=================================  ==========================================
