@@ -594,5 +594,6 @@ Routed against the estimate        five of seven classes within 12 ps, two
 Hold cells                         8,941 for 19,173: 7,796 functional data,
                                    394 scan, 751 other (run 44)
 Release 1.2                        not signed off; release 1.1 stands
-CI from a fresh clone              passed at commit 835f033 (12 steps)
+CI from a fresh clone              passed at commits 835f033 and 67d5d11
+                                   (12 steps each)
 =================================  ==========================================
