@@ -672,21 +672,40 @@ foreach port [$block getBTerms] {
         }
     }
 }
+# A step is timed once made: a buffer whose setup slack then falls under
+# input_setup_floor ps (a weak delay cell in place of a buffer that drives a
+# long net, as on ing1_window[42] in run 45) takes its former cell back and
+# steps no further; hold repair then pads it where the margin lacks.
+set input_settled {}
+set input_undone 0
 for {set step 0} {$step < [llength $input_delay_cells]} {incr step} {
-    set sized 0
+    set swapped {}
     foreach inst $input_buffers {
+        if {$inst in $input_settled} continue
         set output [get_pins [$inst getName]/Y]
         set hold  [get_property $output slack_min]
         set setup [get_property $output slack_max]
         if {$hold eq "" || $hold >= $hold_margin || $setup < $input_setup_reserve} continue
         set index [lsearch -exact $input_delay_cells [[$inst getMaster] getName]]
         if {$index + 1 >= [llength $input_delay_cells]} continue
+        lappend swapped [list $inst [$inst getMaster]]
         $inst swapMaster [[ord::get_db] findMaster [lindex $input_delay_cells [expr {$index + 1}]]]
-        incr sized
     }
-    puts "Inputs: $sized port buffers one delay cell up"
+    set undone 0
+    foreach entry $swapped {
+        lassign $entry inst master
+        set setup [get_property [get_pins [$inst getName]/Y] slack_max]
+        if {$setup ne "" && $setup >= $input_setup_floor} continue
+        $inst swapMaster $master
+        lappend input_settled $inst
+        incr undone
+    }
+    incr input_undone $undone
+    set sized [expr {[llength $swapped] - $undone}]
+    puts "Inputs: $sized port buffers one delay cell up, $undone taken back under $input_setup_floor ps of setup slack"
     if {!$sized} break
 }
+puts "Inputs: $input_undone steps taken back in all"
 
 # Sign-off wants a buffer at every port that switches. The routed repair of
 # run 31 rebuilt dep0_ready's buffer and hold cell into its logic, so the

@@ -107,3 +107,6 @@ set gate_dont_use        {ICGx*DC_ASAP7_75t_*}
 # above input_setup_reserve ps
 set input_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set input_setup_reserve  100
+# and a step that leaves less than input_setup_floor ps of setup slack at the
+# slow corner is taken back
+set input_setup_floor    25
