@@ -7,9 +7,11 @@
 # Routed repair
 # ------------------------------------------------------------------------------
 # Margins in ps. Hold repaired on global routes read up to 7 ps better than
-# sign-off did on the routed layout.
+# sign-off did on the routed layout, and on run 44 the project's routed check
+# read hold 7 ps under the repair's own figure (-2.1 against +5.0 ps), so the
+# hold margin covers that spread.
 set eco_setup_margin  5
-set eco_hold_margin   5
+set eco_hold_margin   8
 
 # Scan inputs in shift mode get a wider hold margin (ps): on run 22 sign-off
 # read one scan path 5.3 ps worse than the flow, which missed by 0.27 ps.
