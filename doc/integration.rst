@@ -104,12 +104,33 @@ top margin but hides no miss, so it may reach 30 ps. A view of the wrong corner 
 for example 260 ps on the late clock-to-output of ``dep0_window[5]``
 between SS and FF.
 
-The views of run 24's layout, the released one, passed every comparison.
+The views of run 46's layout (release 1.2) passed the file, port, bus,
+name, shape and order comparisons, and the timing comparison at TT and FF.
+At SS one of its 17,856 figures failed: the late fall at ``dep0_valid``,
+627.29 ps in the view against 631.25 ps in the block, 3.96 ps less
+demanding than the block against the 3 ps bound. The port's buffer is an
+HB1xp67 delay cell, whose fall delay rises 74 ps between the view's load
+points of 1.44 and 11.52 fF. The model writer chooses those points and
+offers no option for them, so the 4 fF load is interpolated short. A top
+that reads the slow view should add 4 ps to ``dep0_valid``'s late
+clock-to-output; the block's own output setup slack on that path is
+93.8 ps at SS. The item is listed in ``signoff/pending`` as
+``views_timing``. Every other figure of run 46's views is listed below.
+
+======  ==============================================  ===============================================
+Corner  View more demanding                             View less demanding
+======  ==============================================  ===============================================
+SS      1.47 ps, ``ing1_window[14]`` setup, fall        2.22 ps, ``dep1_valid`` late, fall
+TT      1.62 ps, ``ing0_window[5]`` setup, fall         1.37 ps, ``ing0_window[5]`` hold, fall
+FF      1.34 ps, ``ing0_window[5]`` setup, fall         1.17 ps, ``ahb_haddr[2]`` hold, fall
+======  ==============================================  ===============================================
+
+The views of run 24's layout (release 1.1) passed every comparison.
 Run 21's slow view had failed it, with the hold requirement at
 ``ahb_hwdata[26]`` 32.8 ps more demanding than the block, because the layout
 tool then timed joint gate inputs as switching together. The largest run 24
-differences at the 4,464 timed ports (17,856 figures a corner) are listed
-below.
+differences at the 4,464 timed ports (17,856 figures a corner) were as
+listed below.
 
 ======  ==============================================  ===============================================
 Corner  View more demanding                             View less demanding
@@ -125,7 +146,7 @@ FF      1.11 ps, ``ahb_haddr[2]`` setup, fall           0.81 ps, ``ahb_haddr[2]`
 The chip carries four blocks, one for each pipeline, and each sits between
 its pipeline's ingress stage (north) and deparser (south). The die of each
 is 486.000 x 166.320 um (80,831.5 um2), the outline frozen with the RTL, and
-run 24's layout fits it.
+run 46's layout (release 1.2) fits it.
 
 Lane 0 takes the west half of both long edges and lane 1 the east half. Each
 lane's window pins run with byte 0 nearest the centre line, and each output
@@ -154,23 +175,31 @@ domain is in reset.
 The port budgets of section 4 count from the mean clock arrival at the
 block's registers. The chip therefore balances its clock tree to each
 block's ``clk`` and ``hclk`` pins with that mean as the block's insertion
-delay. The means of run 24's sign-off (the released layout) are listed below, with the window that
-the port registers hold to them, which is the largest distance of any
-register on a port path from the mean.
+delay. The means of run 46's sign-off (release 1.2) are listed below, with
+the window that the port registers hold to them, which is the largest
+distance of any register on a port path from the mean.
 
 ======  ===============  =================  ================  ==================
 Corner  clk mean (ps)    clk window (ps)    hclk mean (ps)    hclk window (ps)
 ======  ===============  =================  ================  ==================
-SS      369.8            31.1               246.7             3.7
-TT      283.9            25.1               190.5             2.3
-FF      237.6            21.9               160.0             2.7
+SS      331.7            23.7               279.5             17.3
+TT      263.8            20.8               223.7             12.4
+FF      228.4            19.2               194.1             9.6
 ======  ===============  =================  ================  ==================
+
+Release 1.1 (run 24) had ``clk`` means of 369.8, 283.9 and 237.6 ps and
+``hclk`` means of 246.7, 190.5 and 160.0 ps at SS, TT and FF: a chip tree
+balanced to release 1.1 must move its taps to these block pins by the
+difference (``clk`` 38 ps earlier at SS and 9 ps earlier at FF, ``hclk``
+33 ps later at SS and 34 ps later at FF). The mean over all registers, by
+the project's clock figure script, is 357.7 ps at SS and 203.3 ps at FF;
+the macros are clocked about 105 ps ahead of the lanes' registers.
 
 The window's limit is 5% of the period, which is 35.7 ps for ``clk`` and
 100 ps for ``hclk`` in mode ``func``, and 500 ps for both in mode ``shift``.
 In ``func`` the windows cover 6,579 ``clk`` and 206 ``hclk`` port registers.
-In ``shift`` the means are the same, and the ``clk`` window is 44.5 ps (SS)
-over 6,716 registers.
+In ``shift`` the means are the same, and the ``clk`` window is 29.3 ps (SS)
+over 6,707 registers.
 
 4. Port budgets
 ===============
@@ -201,10 +230,10 @@ mode. Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output drives
 hold uncertainty 8 ps, and the derate is 5% early and late.
 
 On run 12's sign-off the input paths met the 285 ps budget with 5.8 ps to
-spare at SS (``ing1_valid`` to a lane 1 input register), and on run 24 the
-worst setup slack of the block was 12.7 ps, so a neighbour cannot run past
-its budget. Output setup slack was +52.9 ps at SS and output hold slack
-+50.6 ps at FF.
+spare at SS (``ing1_valid`` to a lane 1 input register), and on run 46 the
+worst setup slack of the block was 14.9 ps, on the same kind of input path,
+so a neighbour cannot run past its budget. Output setup slack was +87.2 ps
+at SS and output hold slack +52.7 ps at FF (run 46).
 
 The scan shift budgets are listed below. Both clocks have a period of 10 ns.
 
@@ -278,15 +307,15 @@ A transfer that receives ERROR changes nothing, so software repeats it.
 ========
 
 The supply is 0.70 V. At peak load, the sustained run of minimum-size
-packets on both lanes, one block draws 254.0 mW at TT on run 24's sign-off,
-about 0.36 A, and four blocks about 1.45 A. These are estimates, because the
+packets on both lanes, one block draws 244.6 mW at TT on run 46's sign-off,
+about 0.35 A, and four blocks about 1.40 A (run 24, release 1.1: 254.0 mW). These are estimates, because the
 macros count at the specification's 2.0 and 3.0 mW and their timing views
 are typical only.
 
 The block's share of the chip's static drop is 2.4% at peak (16.8 mV), the
 specification's 3% at 1.25 times peak, counted from the bumps to the cells
-with the bumps as ideal sources. On run 24 the drop was 1.73% (12.1 mV) on
-VDD and 1.55% on VSS, both estimates. Drops add across levels, so
+with the bumps as ideal sources. On run 46 the drop was 1.77% (12.4 mV) on
+VDD and 1.55% (10.8 mV) on VSS, both estimates. Drops add across levels, so
 the chip's own drop from its supply to each bump must fit in what the chip's
 budget leaves after the block's 2.4%.
 
@@ -314,7 +343,7 @@ checkerboard must then be offset by one pitch at that block.
 
 The 32 chains shift on the rising edge of their clock with ``scan_en`` and
 ``test_mode`` at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
-chains of run 24's netlist are listed below, and the project's shift
+chains of run 46's netlist are listed below, and the project's shift
 simulation passed a pattern through each of them.
 
 =========  =====  ================
@@ -334,8 +363,14 @@ directly.
 8. Open items
 =============
 
-The released layout of run 24 is signed off, and ``signoff/pending`` is
-empty. The points below are open for the chip.
+Release 1.2 (run 46) passes every check of the specification's locked
+limits; the project's own goals for power (240 mW), clk insertion delay
+(280 ps at SS) and placed cells (100,000) are listed in ``signoff/pending``
+with their best figures, so sign-off's verdict is SIGNOFF OPEN, not PASS.
+One figure of the slow Liberty view is 3.96 ps short of the block
+(section 1.2, listed as ``views_timing``).
+Release 1.1 (run 24) was the last SIGNOFF PASS. The points below are open
+for the chip.
 
 - The bump map is centred on the die, because the block's place on the
   chip's bump grid was not known. A chip grid that cannot meet it needs a
@@ -376,4 +411,5 @@ Target              Builds
 ==================  ===============================================================
 
 ``make signoff`` needs about 36 GB of memory, and its sign-off part took
-78 minutes on run 24.
+172 minutes on run 46 (78 on run 24; the clocks and exceptions checks'
+audit of the exceptions by port is most of the difference).

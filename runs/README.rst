@@ -8,9 +8,11 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 24, the
-release run of 1.1, which ended SIGNOFF PASS (run 21, release 1.0, ended
-SIGNOFF FAIL on one slew item and is recorded in r11_release). The table
+signoff/portrush.toml --record``) and holds the main figures of run 46, the
+release run of 1.2, whose one failed item was a stale pending row (run 24,
+the release run of 1.1, ended SIGNOFF PASS and is recorded in
+r12_release_1_1; run 21, release 1.0, ended SIGNOFF FAIL on one slew item
+and is recorded in r11_release). The table
 lists every run in order. WNS and TNS are setup at SS, hold is the worst
 hold slack at FF (at a flow stage, in the flow's own timing), and overflow
 is global-route overflow. Flow area is the flow's own report of cell and
@@ -19,9 +21,10 @@ standard cells alone. A run marked trial ran from the working tree on
 the way to the commits that its record names. The sign-off rows of runs 22
 and 23 come from the slack and electrical checks alone. The sign-off rows
 of runs 38 to 42 give the slack check's verdict (setup and hold at every
-corner in both modes); their other checks are in r13_release_1_2. Run 44's
-sign-off row gives the figures of its whole sign-off (SIGNOFF FAIL on clock
-slew, r13_release_1_2).
+corner in both modes); their other checks are in r13_release_1_2. The
+sign-off rows of runs 44 and 46 give the figures of their whole sign-offs
+(run 44: SIGNOFF FAIL on clock slew; run 46: every check passed but the
+stale clock slew row, r13_release_1_2).
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flow area    Cell area    Record
@@ -122,6 +125,11 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flo
 45   trial     cts         -59.21     -109        +3.85     --        --     51,070       --           r13_release_1_2
 45   trial     route       +20.31     0           +4.62     0         0      51,328       --           r13_release_1_2
 45   trial     eco (Vt)    +11.19     0           +5.54     --        0      --           --           r13_release_1_2
+46   2f533c7   placement   +22.64     0           +0.36     --        --     49,704       --           r13_release_1_2
+46   2f533c7   cts         +15.06     0           +3.85     --        --     51,072       --           r13_release_1_2
+46   2f533c7   route       +13.24     0           +4.91     0         0      51,389       --           r13_release_1_2
+46   2f533c7   eco (Vt)    +10.18     0           +8.10     --        0      --           --           r13_release_1_2
+46   2f533c7   sign-off    +14.9      0           +7.9      --        0      --           21,793       r13_release_1_2
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
