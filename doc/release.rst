@@ -34,11 +34,11 @@ floorplan, the grid and the pin order are those of release 1.1. The layout
 changed as listed below.
 
 * The clock tree is built by the flow over tiles of the core, with every
-  branch of the same depth: a repeater beside the pin, the root, four tile
-  levels, a leaf and the clock gate copy, nine cells from the port to a
-  register. Each clock gate copy drives at most 48 registers, within 40 um
-  (width plus height), without a buffer behind it. The tree has 469
-  buffers where release 1.1 had 1,651.
+  branch of the same depth: a repeater beside the pin, the root, a repeater,
+  four tile levels, a leaf and the clock gate copy, nine cells from the
+  port to a register. Each clock gate copy drives at most 48 registers,
+  within 40 um (width plus height), without a buffer behind it. The tree
+  has 469 buffers where release 1.1 had 1,651.
 * The scan chains are stitched again along the tree's leaf nets once the
   tree stands, with the same balance, domains and ends. The scan enable
   tree starts at a strong buffer beside its pin, and its nets are repaired
