@@ -775,5 +775,6 @@ Release 1.2                        run 46, SIGNOFF OPEN on the listed power
 Hand-off views                     built; views check failed on one
                                    figure at SS (3.96 ps against 3),
                                    listed as ``views_timing``
-CI from a fresh clone              passed at commit 2f533c7 (12 steps)
+CI from a fresh clone              passed at commits 2f533c7 and 0de68a9
+                                   (12 steps each)
 =================================  ==========================================
