@@ -640,9 +640,11 @@ all that fails on this layout is on the pending list, which sign-off's
 verdict rules name SIGNOFF OPEN: every check of the locked limits passes,
 and the one open item is the project's own power goal. A run of the
 clocks and goals checks alone with the row removed (``--only
-clocks,goals``, commit 7f1a684, same layout) was started to read that;
-it runs behind the same exception audit and had not ended when this
-record was written.
+clocks,goals``, commit 7f1a684, same layout, 157 minutes) passed clocks,
+16 of 16 items. Its goals check measured nothing, since the goals read the
+figures of the bench, size and power checks, which that selection left
+out; it ended SIGNOFF FAIL on that error alone, and the goals of the whole
+run above (rate, latency and die area passed, power listed) stand.
 
 The project's scripts in ``make signoff`` all passed or listed: the
 floorplan and scan rules, the routed layout rules (hold at FF +6.0 ps on
