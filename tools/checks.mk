@@ -9,6 +9,10 @@
 # Compile and run in four states; the bench's own runner takes the same command
 export FOUR_STATE_SIM := poppy sim --timescale 1ns/1ps --threads 4
 
+# Options of that command that start the lanes in two states at random, for
+# runs that must not start the identification counts at X
+export LANE_RANDOM_START := --two-state=random:1 --two-state-module portrush_lane
+
 # $(call simulate,FILE_LIST,TOP,PLUSARGS,LOG)
 simulate = $(FOUR_STATE_SIM) -f $(1) --top $(2) $(3) > $(4) 2>&1
 
