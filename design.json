@@ -71,7 +71,9 @@
    "+test=commands",
    "+test=core_reset",
    "+test=fabric_reset",
-   "+test=review"
+   "+test=review",
+   "+test=length_overflow",
+   "+test=identification"
   ]
  },
  "spec": "doc/specification.rst",

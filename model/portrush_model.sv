@@ -35,6 +35,9 @@ package portrush_model;
   localparam logic [3:0] EXC_SRH_MALFORMED   = 4'd10;
   localparam logic [3:0] EXC_MTU_TOO_SMALL   = 4'd11;
 
+  // The pass-3 total length, new length + 8, must fit its 14-bit field
+  localparam int MAX_NEW_LENGTH = 16375;
+
   // Tables named by the command word
   localparam int TABLE_VNI    = 0;
   localparam int TABLE_ROUTE  = 1;
@@ -402,7 +405,7 @@ package portrush_model;
 
       push_length = 48 + 16 * sid_count;
       new_length  = push_length + int'(inner_length);
-      if (new_length > 16383)
+      if (new_length > MAX_NEW_LENGTH)
         return exception_result(window, EXC_LENGTH_OVERFLOW);
 
       // Outer IPv6 header
@@ -443,13 +446,33 @@ package portrush_model;
     // Pass 3: fragment header
     // ------------------------------------------------------------------------
 
+    static function int srh_push_length(window_t window);
+      return 48 + 8 * int'(get_byte(window, 41));
+    endfunction
+
+    // Pass-3 checks in the order of their codes, which needs no table
+    static function logic [3:0] pass_three_code(window_t window, meta_t meta);
+      logic [7:0] version_byte;
+      logic [7:0] srh_length;
+      version_byte = get_byte(window, 0);
+      srh_length   = get_byte(window, 41);
+      if (int'(meta[43:30]) > MAX_NEW_LENGTH)
+        return EXC_LENGTH_OVERFLOW;
+      if (version_byte[7:4] != 4'd6 || get_byte(window, 6) != 8'd43 ||
+          get_byte(window, 42) != 8'd4 ||
+          !(srh_length == 8'd2 || srh_length == 8'd4 || srh_length == 8'd6 || srh_length == 8'd8))
+        return EXC_SRH_MALFORMED;
+      if (int'(meta[57:44]) < srh_push_length(window) + 16)
+        return EXC_MTU_TOO_SMALL;
+      return EXC_NONE;
+    endfunction
+
     // The count is the lane's fragment identification count, advanced by the
     // caller when the pass succeeds.
     static function result_t pass_three(portrush_tables tables, int lane, logic [28:0] count,
                                            window_t window, meta_t meta);
       result_t     result;
-      logic [7:0]  version_byte;
-      logic [7:0]  srh_length;
+      logic [3:0]  code;
       logic [13:0] mtu;
       logic [13:0] new_length;
       int          push_length;
@@ -460,16 +483,11 @@ package portrush_model;
       mtu        = meta[57:44];
       new_length = meta[43:30];
 
-      // Header checks
-      version_byte = get_byte(window, 0);
-      srh_length   = get_byte(window, 41);
-      if (version_byte[7:4] != 4'd6 || get_byte(window, 6) != 8'd43 ||
-          get_byte(window, 42) != 8'd4 ||
-          !(srh_length == 8'd2 || srh_length == 8'd4 || srh_length == 8'd6 || srh_length == 8'd8))
-        return exception_result(window, EXC_SRH_MALFORMED);
-      push_length = 48 + 8 * int'(srh_length);
-      if (int'(mtu) < push_length + 16)
-        return exception_result(window, EXC_MTU_TOO_SMALL);
+      // Length and header checks
+      code = pass_three_code(window, meta);
+      if (code != EXC_NONE)
+        return exception_result(window, code);
+      push_length   = srh_push_length(window);
       fragment_size = (int'(mtu) - push_length - 8) / 8 * 8;
 
       // Fragment header after the SRH

@@ -56,6 +56,9 @@ module portrush_lane #(
   localparam logic [3:0] SRH_MALFORMED   = 4'd10;
   localparam logic [3:0] MTU_TOO_SMALL   = 4'd11;
 
+  // Largest new length whose pass-3 total length fits 14 bits
+  localparam logic [13:0] MAX_NEW_LENGTH = 14'd16375;
+
   // A token holds pass number 0 and these metadata fields, with its entry in
   // window bits 127:0 (bytes 112 to 127), which no pass edits.
   localparam int TOKEN_WRITE = 13;
@@ -435,6 +438,7 @@ module portrush_lane #(
   logic [13:0]     inner_length;
   logic [13:0]     fragment_size;
   logic            mtu_ok;
+  logic            total_overflow;
 
   for (genvar way = 0; way < 4; way++) begin : g_way_hash
     crc8_hash #(.WIDTH(75), .POLYNOMIAL(WAY_POLYNOMIAL[way])) u_hash (
@@ -463,6 +467,9 @@ module portrush_lane #(
   assign truncated     = packet_length < {6'd0, shortest};
   assign inner_length  = packet_length - {7'd0, strip_length};
 
+  // The total length of the pass-3 output, new length + 8, must fit 14 bits
+  assign total_overflow = stage2.meta[43:30] > MAX_NEW_LENGTH;
+
   assign stage3_next.pass     = stage2.meta[63:62];
   assign stage3_next.key      = stage2.key;
   assign stage3_next.consumed = stage2.consumed;
@@ -481,6 +488,9 @@ module portrush_lane #(
         default: begin
         end
       endcase
+    end
+    if (stage2.meta[63:62] == 2'd3 && total_overflow) begin
+      stage3_next.code = LENGTH_OVERFLOW;
     end
   end
 
@@ -818,7 +828,7 @@ module portrush_lane #(
       2'd2: begin
         stage8_next.length      = {1'b1, stage7.sid_code, 1'b0};
         stage8_next.meta[43:30] = new_length[13:0];
-        if (stage7.code == 4'd0 && new_length[14]) begin
+        if (stage7.code == 4'd0 && new_length > {1'b0, MAX_NEW_LENGTH}) begin
           stage8_next.code = LENGTH_OVERFLOW;
         end
       end
@@ -1022,11 +1032,10 @@ module portrush_lane #(
   assign stage10_next.window[1023:128] = edited_window[1023:128];
   assign stage10_next.window[127:0]    = (|stage9.capture) ? config_capture : edited_window[127:0];
 
-  // Fragment identification count
+  // The fragment identification count has no reset, so that a lane never
+  // repeats an identification after a core reset. Its power-up value is free.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fragment_count <= '0;
-    end else if (!stall && pass_valid[9] && stage10_next.fragment_edit) begin
+    if (!stall && pass_valid[9] && stage10_next.fragment_edit) begin
       fragment_count <= fragment_count + 29'd1;
     end
   end

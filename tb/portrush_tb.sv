@@ -214,6 +214,10 @@ module portrush_tb;
   lane_command_t  lane_commands   [LANES][$];
   taken_pass_t    in_flight       [LANES][$];
   logic [28:0]    fragment_count  [LANES];
+  bit             fragment_known  [LANES];
+  int             fragment_slack  [LANES];
+  int             fragment_sent   [LANES];
+  logic [31:0]    identification_log [LANES][$];
   int             evidence_old    [int];
   int             evidence_new    [int];
 
@@ -276,6 +280,41 @@ module portrush_tb;
     candidate_built[lane] = 1;
   endfunction
 
+  // The identification count has no reset and powers up at any value, so
+  // each lane's count is taken from the first good pass 3 that it returns.
+  // After a core reset the count may also have moved on for the good pass-3
+  // passes that the reset dropped, and no further.
+  function automatic void follow_identification(int lane, taken_pass_t pass, result_t actual);
+    int          push_length;
+    logic [31:0] identification;
+    logic [28:0] ahead;
+    if (pass.meta[63:62] != 2'd3 || reference::pass_three_code(pass.window, pass.meta) != EXC_NONE)
+      return;
+    fragment_sent[lane]++;
+    push_length    = reference::srh_push_length(pass.window);
+    identification = {get_half(actual.window, push_length + 4),
+                      get_half(actual.window, push_length + 6)};
+    identification_log[lane].push_back(identification);
+    if ($isunknown(identification)) begin
+      fail($sformatf("lane %0d: identification %h unknown", lane, identification));
+      return;
+    end
+    if (!fragment_known[lane]) begin
+      fragment_count[lane] = identification[28:0];
+      fragment_known[lane] = 1;
+      note("identification start taken");
+    end
+    else if (fragment_slack[lane] > 0) begin
+      ahead = identification[28:0] - fragment_count[lane];
+      if (int'(ahead) <= fragment_slack[lane]) begin
+        fragment_count[lane] = identification[28:0];
+        if (ahead != 0)
+          note("identification past dropped passes");
+      end
+    end
+    fragment_slack[lane] = 0;
+  endfunction
+
   // A pass taken while a write is under way may see either entry, but once
   // one pass of the lane has seen the new entry every later pass must too.
   function automatic void check_output(int lane);
@@ -301,6 +340,7 @@ module portrush_tb;
            pass.taken_time > lane_commands[lane][0].done)
       retire_command(lane, 0);
 
+    follow_identification(lane, pass, actual);
     unwritten_before = committed[lane].unwritten_reads;
     count_old        = fragment_count[lane];
     expected         = reference::run_pass(committed[lane], lane, count_old, pass.window,
@@ -475,9 +515,14 @@ module portrush_tb;
   endfunction
 
   function automatic void drop_in_flight();
+    taken_pass_t dropped [$];
     for (int lane = 0; lane < LANES; lane++) begin
+      dropped = in_flight[lane];
+      foreach (dropped[i])
+        if (dropped[i].meta[63:62] == 2'd3 &&
+            reference::pass_three_code(dropped[i].window, dropped[i].meta) == EXC_NONE)
+          fragment_slack[lane]++;
       in_flight[lane].delete();
-      fragment_count[lane] = '0;
       showing[lane]        = 0;
       held[lane]           = 0;
     end
@@ -2101,9 +2146,9 @@ module portrush_tb;
     end
     wait_cycles(40);
     for (int lane = 0; lane < LANES; lane++)
-      if (fragment_count[lane] != 29'd4)
+      if (fragment_sent[lane] != 4)
         fail($sformatf("lane %0d: %0d fragmented passes counted, 4 sent", lane,
-                       fragment_count[lane]));
+                       fragment_sent[lane]));
 
     // Lowest way wins
     if (plan.duplicate_vni) begin
@@ -2135,6 +2180,215 @@ module portrush_tb;
     refused_commands();
     busy_refusals(1);
     drain();
+  endtask
+
+  // --------------------------------------------------------- length overflow
+
+  localparam logic [23:0] LIMIT_VNI   = 24'h5A0321;
+  localparam logic [9:0]  LIMIT_VRF   = 10'd321;
+  localparam logic [5:0]  LIMIT_CODE  = 6'd23;
+  localparam logic [1:0]  LIMIT_BLOCK = 2'd2;
+
+  traffic_plan limit_plan;
+
+  // Lane 0 alone: policy 5 with one SID at list 100 and MTU profile 1
+  // (1,500) for IPv4, policy 6 with four SIDs at list 104 and profile 2
+  // (9,000) for IPv6, both routes in one tenant
+  task automatic load_limit_tables();
+    limit_plan = new();
+    limit_plan.add_policy(5, 1'b1, 8'd100, 1, 1, 0, 1);
+    limit_plan.add_policy(6, 1'b1, 8'd104, 1, 4, 1, 2);
+    limit_plan.add_vni(LIMIT_VNI, LIMIT_VRF, LIMIT_CODE);
+    limit_plan.add_route(1'b0, LIMIT_VRF, LIMIT_CODE, 64'h0A05_0700_0000_0000, 5);
+    limit_plan.add_route(1'b1, LIMIT_VRF, LIMIT_CODE, 64'h2001_0D00_0000_0000, 6);
+    limit_plan.write(TABLE_MTU, 0, 1, 128'd1500);
+    limit_plan.write(TABLE_MTU, 0, 2, 128'd9000);
+    limit_plan.write(TABLE_SOURCE, 0, 0, random_address());
+    limit_plan.write(TABLE_SOURCE, 0, 1, random_address());
+    limit_plan.write(TABLE_BLOCK, 0, 0, 128'(LIMIT_BLOCK));
+    limit_plan.fill();
+    foreach (limit_plan.writes[i])
+      table_write(2'b01, limit_plan.writes[i].table_id, limit_plan.writes[i].way,
+                  limit_plan.writes[i].index, limit_plan.writes[i].data);
+  endtask
+
+  // Pass 1 of a tenant packet with the smallest headers (strip length 64)
+  function automatic pass_input_t limit_first_pass(logic family, int inner_length,
+                                                   output packet_t packet);
+    shape_t      shape;
+    pass_input_t first;
+    shape            = packets::minimum_shape(LIMIT_VNI,
+                         limit_plan.packet_destination(limit_plan.route_present[family]));
+    shape.inner_ipv6 = family;
+    packet           = packets::build(shape);
+    first            = packets::first_pass(packet);
+    first.meta[61:48] = 14'(packet.strip + inner_length);
+    return first;
+  endfunction
+
+  // The bench compares every pass with the model, and this holds the model
+  // to the outcome that each directed case was written for.
+  function automatic void expect_outcome(result_t result, int next_pass, logic [3:0] code,
+                                         string what);
+    if (int'(result.meta[63:62]) != next_pass || result_exception(result) != code)
+      fail($sformatf("%s: the model gives next pass %0d and code %0d, not %0d and %0d", what,
+                     result.meta[63:62], result_exception(result), next_pass, code));
+  endfunction
+
+  task automatic send_lane0(pass_input_t pass);
+    directed[0].push_back(pass);
+  endtask
+
+  // A directed pass 3 on lane 0, held to its intended outcome
+  task automatic send_pass_three(pass_input_t pass, logic [28:0] count, logic [3:0] code, string what);
+    result_t result;
+    result = reference::pass_three(latest[0], 0, count, pass.window, pass.meta);
+    expect_outcome(result, 0, code, what);
+    send_lane0(pass);
+  endtask
+
+  // The pass-3 total length, new length + 8, fills its 14 bits at a new
+  // length of 16,375. Pass 1 needs no such limit, because its inner length
+  // is the 14-bit packet length less the strip length, and the truncated
+  // check keeps it from going below 0. The payload lengths of passes 2 and 3
+  // stay below 16,383 in their 16-bit fields.
+  task automatic test_length_overflow();
+    int            new_lengths [3] = '{16375, 16376, 16380};
+    int            inner_lengths [4];
+    packet_t       packet;
+    pass_input_t   first;
+    pass_input_t   second;
+    pass_input_t   third;
+    pass_input_t   variant;
+    result_t       result;
+    logic [28:0]   count;
+    int            push_length;
+    int            new_length;
+    int            overflows;
+
+    load_limit_tables();
+    count     = '0;
+    overflows = 0;
+    for (int family = 0; family < 2; family++) begin
+      push_length = family ? 112 : 64;
+      third       = '0;
+      foreach (new_lengths[i])
+        inner_lengths[i] = new_lengths[i] - push_length;
+      inner_lengths[3] = 16383 - 64;
+      foreach (inner_lengths[i]) begin
+        // Pass 1 up to the largest packet length
+        first  = limit_first_pass(1'(family), inner_lengths[i], packet);
+        result = reference::pass_one(latest[0], first.window, first.meta);
+        expect_outcome(result, 2, EXC_NONE, "pass 1");
+        if (int'(result.meta[13:0]) != inner_lengths[i])
+          fail($sformatf("pass 1: the model gives inner length %0d", result.meta[13:0]));
+        send_lane0(first);
+
+        // Pass 2 on both sides of the limit
+        second     = packets::next_pass(packet.frame, result);
+        result     = reference::pass_two(latest[0], second.window, second.meta);
+        new_length = inner_lengths[i] + push_length;
+        if (new_length > 16375) begin
+          expect_outcome(result, 0, EXC_LENGTH_OVERFLOW, $sformatf("new length %0d", new_length));
+          overflows++;
+        end
+        else
+          expect_outcome(result, 3, EXC_NONE, $sformatf("new length %0d", new_length));
+        send_lane0(second);
+        note($sformatf("pass 2 new length %0d", new_length));
+        if (new_length > 16375)
+          continue;
+
+        // Its pass 3
+        third  = packets::next_pass(packets::window_frame(second.window), result);
+        result = reference::pass_three(latest[0], 0, count, third.window, third.meta);
+        expect_outcome(result, 0, EXC_NONE, $sformatf("pass 3 of new length %0d", new_length));
+        if (int'(result.meta[35:22]) != new_length + 8)
+          fail($sformatf("pass 3: the model gives total length %0d", result.meta[35:22]));
+        send_lane0(third);
+      end
+
+      // Pass 3 inputs made from the pass 3 at the limit
+      variant = third;
+      variant.meta[43:30] = 14'd16376;
+      send_pass_three(variant, count, EXC_LENGTH_OVERFLOW, "pass 3 new length 16,376");
+      variant.meta[43:30] = 14'd16380;
+      send_pass_three(variant, count, EXC_LENGTH_OVERFLOW, "pass 3 new length 16,380");
+
+      // Length overflow wins over a malformed SRH and a small MTU
+      variant = third;
+      variant.window = reference::put_byte(variant.window, 42, 8'd5);
+      send_pass_three(variant, count, EXC_SRH_MALFORMED, "malformed SRH at new length 16,375");
+      variant.meta[43:30] = 14'd16376;
+      send_pass_three(variant, count, EXC_LENGTH_OVERFLOW, "malformed SRH at new length 16,376");
+      variant = third;
+      variant.meta[57:44] = 14'(push_length + 15);
+      send_pass_three(variant, count, EXC_MTU_TOO_SMALL, "small MTU at new length 16,375");
+      variant.meta[43:30] = 14'd16376;
+      send_pass_three(variant, count, EXC_LENGTH_OVERFLOW, "small MTU at new length 16,376");
+      overflows += 4;
+
+      // Largest fragment
+      variant = third;
+      variant.meta[57:44] = 14'd16383;
+      result = reference::pass_three(latest[0], 0, count, variant.window, variant.meta);
+      expect_outcome(result, 0, EXC_NONE, "pass 3 MTU 16,383");
+      if (get_half(result.window, 4) != 16'(push_length + 8 - 40 + int'(result.meta[57:44])))
+        fail("pass 3 MTU 16,383: the model's payload length");
+      send_lane0(variant);
+    end
+    drain();
+
+    if (exception_seen[0][EXC_LENGTH_OVERFLOW] != overflows)
+      fail($sformatf("lane 0: %0d passes with length overflow, %0d sent",
+                     exception_seen[0][EXC_LENGTH_OVERFLOW], overflows));
+    note("length overflow at passes 2 and 3");
+  endtask
+
+  // ---------------------------------------------------------- identification
+
+  // Twenty fragmented packets, a core reset with the lane idle, then twenty
+  // more. The count carries on through the reset from wherever it started.
+  task automatic test_identification();
+    packet_t     packet;
+    pass_input_t first;
+    pass_input_t second;
+    result_t     result;
+    logic [28:0] start;
+    logic [31:0] identification;
+    logic [31:0] sent [$];
+
+    load_limit_tables();
+    identification_log[0].delete();
+    for (int group = 0; group < 2; group++) begin
+      for (int i = 0; i < 20; i++) begin
+        first  = limit_first_pass(1'b0, random_range(1500, 9000), packet);
+        result = reference::pass_one(latest[0], first.window, first.meta);
+        second = packets::next_pass(packet.frame, result);
+        result = reference::pass_two(latest[0], second.window, second.meta);
+        expect_outcome(result, 3, EXC_NONE, "identification packet");
+        send_lane0(packets::next_pass(packets::window_frame(second.window), result));
+      end
+      drain();
+      if (group == 0)
+        core_reset_pulse(3);
+      wait_cycles(20);
+    end
+
+    sent = identification_log[0];
+    if (sent.size() != 40)
+      fail($sformatf("lane 0: %0d identifications, 40 sent", sent.size()));
+    else begin
+      start = sent[0][28:0];
+      foreach (sent[i]) begin
+        identification = sent[i];
+        if (identification !== {LIMIT_BLOCK, 1'b0, 29'(start + 29'(i))})
+          fail($sformatf("identification %0d is %h, expected %h", i, identification,
+                         {LIMIT_BLOCK, 1'b0, 29'(start + 29'(i))}));
+      end
+      $display("identifications %h to %h across the core reset", sent[0], sent[39]);
+    end
+    note("identification across a core reset");
   endtask
 
   // ==========================================================================
@@ -2183,6 +2437,9 @@ module portrush_tb;
       committed[lane]       = new();
       candidate_built[lane] = 0;
       fragment_count[lane]  = '0;
+      fragment_known[lane]  = 0;
+      fragment_slack[lane]  = 0;
+      fragment_sent[lane]   = 0;
       pass_number[lane]     = 0;
       outputs_checked[lane] = 0;
       showing[lane]         = 0;
@@ -2225,7 +2482,7 @@ module portrush_tb;
     check_status(0, 0, "after power-on");
     started = 1;
     if (!(test_name inside {"workload", "random", "commands", "core_reset", "fabric_reset",
-                            "review"})) begin
+                            "review", "length_overflow", "identification"})) begin
       fail($sformatf("unknown test %s", test_name));
       conclude();
     end
@@ -2298,6 +2555,22 @@ module portrush_tb;
     wait (started === 1'b1);
     if (test_name == "review") begin
       test_review();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started === 1'b1);
+    if (test_name == "length_overflow") begin
+      test_length_overflow();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (started === 1'b1);
+    if (test_name == "identification") begin
+      test_identification();
       conclude();
     end
   end

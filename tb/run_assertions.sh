@@ -16,6 +16,12 @@ if [ -z "$FOUR_STATE_SIM" ]; then
     echo "run_assertions: FOUR_STATE_SIM is not set" >&2
     exit 2
 fi
+# The identification counts have no reset, so the lanes start in two states
+# at random, not at X
+if [ -z "$LANE_RANDOM_START" ]; then
+    echo "run_assertions: LANE_RANDOM_START is not set" >&2
+    exit 2
+fi
 if [ -z "$FLOW_HOME" ]; then
     echo "run_assertions: FLOW_HOME is not set" >&2
     exit 2
@@ -51,7 +57,7 @@ while read -r plusargs; do
     runs=$((runs + 1))
     log="$work/$name.log"
     run_status=0
-    $FOUR_STATE_SIM -f "$list" --top portrush_tb $plusargs +period_ns=0.714 > "$log" 2>&1 \
+    $FOUR_STATE_SIM -f "$list" --top portrush_tb $LANE_RANDOM_START $plusargs +period_ns=0.714 > "$log" 2>&1 \
         || run_status=$?
     failed=$(grep -c -E 'command copy changed|gated clock rose' "$log" || true)
     verdict=$(grep '^BENCH' "$log" | tail -n 1)

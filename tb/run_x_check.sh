@@ -14,7 +14,7 @@ if [ -z "$FOUR_STATE_SIM" ]; then
 fi
 
 # Sources: the RTL list, the macro models, the clock-gate cell and the bench
-work=build/tb/x_check
+work=${BUILD:-build}/tb/x_check
 mkdir -p "$work"
 list="$work/files.f"
 grep -v '^//' rtl/files.f | grep -v '^ *$' | while read -r file; do
