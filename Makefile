@@ -116,10 +116,16 @@ ROUTE_MODES := func shift
 route_rules = FLOW_DEF=$(1) FLOW_DRC=$(2) FLOW_SDC=$(3) FLOW_WORK=$(basename $(4)) \
 	FLOW_CELL_LIMIT=$(if $(5),$(5),$(CELL_LIMIT)) openroad -no_init -no_splash -threads 4 -exit scripts/checks/route_rules.tcl > $(4) 2>&1
 
-check-route: $(FLOW)/finish.done
+# The router's DRC of the final database, after the last ECO routing
+FINAL_DRC := $(FLOW)/reports/final_drc.rpt
+
+$(FINAL_DRC): $(FLOW)/finish.done
+	FLOW_DB=$(FLOW)/final.odb FLOW_DRC=$@ $(call layout,scripts/checks/route_drc.tcl,$(FLOW)/final_drc.log)
+
+check-route: $(FLOW)/finish.done $(FINAL_DRC)
 	@mkdir -p $(ROUTE_CHECK)
 	@runs=""; for mode in $(ROUTE_MODES); do \
-		$(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,constraints/portrush_$$mode.sdc,$(ROUTE_CHECK)/$$mode.log) & \
+		$(call route_rules,$(FLOW)/final.def,$(FINAL_DRC),constraints/portrush_$$mode.sdc,$(ROUTE_CHECK)/$$mode.log) & \
 		runs="$$runs $$!"; \
 	done; \
 	status=0; for run in $$runs; do wait $$run || status=1; done; \
@@ -295,12 +301,13 @@ clock-report: $(FLOW)/finish.done
 # a netlist with one chain inverted, the four-state run on RTL whose hresp has
 # no reset, the clock figures on a layout without a routed tree, and the
 # routed layout rules twice side by side: on the final layout with one net
-# unrouted, one pin cut off, one macro turned and VSS unconnected and one DRC
-# marker, and on the final layout as built with a misspelt port, rst_n
+# unrouted, one pin cut off, one macro turned and VSS unconnected, read with
+# the router's DRC of the final database after one net was given another
+# net's wiring, and on the final layout as built with a misspelt port, rst_n
 # without an input delay and a clock too fast to meet.
 CHECK_FAULTS := $(BUILD)/check_faults
 
-test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
+test-checks: $(FLOW)/finish.done $(FINAL_DRC) $(SCAN)/cells.v
 	@mkdir -p $(CHECK_FAULTS)
 	! FLOW_DEF=tests/cases/floorplan_bad/portrush_bad.def openroad -no_init -no_splash -exit \
 		scripts/checks/floorplan_rules.tcl > $(CHECK_FAULTS)/floorplan.log 2>&1
@@ -332,12 +339,15 @@ test-checks: $(FLOW)/finish.done $(SCAN)/cells.v
 		!turned && /fakeram_256x[0-9]+ \+ FIXED \(.*\) N ;$$/ { sub(/ N ;$$/, " S ;"); turned = 1 } \
 		/^ *- VSS \( \* VSS \)/ { sub(/\( \* VSS \)/, "( * VSS_OPEN )") } \
 		{ print }' $(FLOW)/final.def > $(CHECK_FAULTS)/route/final.def
-	echo "violation type: Short" > $(CHECK_FAULTS)/route/route_drc.rpt
+	FLOW_DB=$(FLOW)/final.odb FLOW_BAD_DB=$(CHECK_FAULTS)/route/short.odb \
+		$(call layout,scripts/checks/plant_short.tcl,$(CHECK_FAULTS)/route/short.log)
+	FLOW_DB=$(CHECK_FAULTS)/route/short.odb FLOW_DRC=$(CHECK_FAULTS)/route/final_drc.rpt \
+		$(call layout,scripts/checks/route_drc.tcl,$(CHECK_FAULTS)/route/final_drc.log)
 	sed -e 's/ ahb_hsel / ahb_hsell /' -e 's/-period 714 /-period 200 /' -e '/^set_input_delay .*rst_n/d' \
 		$(SDC_FUNC) > $(CHECK_FAULTS)/route/portrush_func.sdc
-	FLOW_PENDING=/dev/null $(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/route_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log,1000) & \
+	FLOW_PENDING=/dev/null $(call route_rules,$(CHECK_FAULTS)/route/final.def,$(CHECK_FAULTS)/route/final_drc.rpt,$(SDC_FUNC),$(CHECK_FAULTS)/route/layout.log,1000) & \
 		layout=$$!; \
-		FLOW_PENDING=/dev/null $(call route_rules,$(FLOW)/final.def,$(FLOW)/reports/route_drc.rpt,$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/constraints.log) & \
+		FLOW_PENDING=/dev/null $(call route_rules,$(FLOW)/final.def,$(FINAL_DRC),$(CHECK_FAULTS)/route/portrush_func.sdc,$(CHECK_FAULTS)/route/constraints.log) & \
 		constraints=$$!; \
 		layout_status=0; wait $$layout || layout_status=$$?; \
 		constraints_status=0; wait $$constraints || constraints_status=$$?; \
