@@ -162,15 +162,18 @@ The four blocks differ only in their block number, which software writes as
 table 6 (interface specification, section 3.2). The block number has no
 reset, so software must give each block a different number (0 to 3) before
 traffic starts. Otherwise two blocks can give fragments the same
-identification.
+identification. The tables have no reset, so after power-up software writes
+every VNI map and route entry with valid 0 in each lane before traffic
+starts.
 
 3. Clocks and insertion delay
 =============================
 
 ``clk`` (1.40 GHz) and ``hclk`` (500 MHz) are asynchronous, and every path
-between them is bounded inside the block. In shift both run at 100 MHz.
-Every register has a synchronous reset, so each clock must run while its
-domain is in reset.
+between them is bounded inside the block. In shift both run at 100 MHz. The
+rules of a fabric reset (interface specification, section 5.2) need an
+``hclk`` period of more than two ``clk`` periods. Every reset is
+synchronous, so each clock must run while its domain is in reset.
 
 The port budgets of section 4 count from the mean clock arrival at the
 block's registers. The chip therefore balances its clock tree to each
@@ -267,10 +270,10 @@ therefore stay low for at least three ``clk`` cycles with ``clk`` running.
 During the core reset ``ing*_ready`` and ``dep*_valid`` are 0, and every
 pass in flight is dropped. The neighbours must treat those packets as lost.
 Tables, MTU profiles, source addresses and the block number keep their
-contents, and the fragment identification counts restart at 0. The AHB side
-keeps running. A command that has not acted yet is held and runs again once
-the reset has ended, and a CMD write receives ERROR while STATUS core in
-reset reads 1.
+contents, and the fragment identification counts carry on through the reset.
+The AHB side keeps running. A command that has not acted yet is held and runs
+again once the reset has ended, and a CMD write receives ERROR while STATUS
+core in reset reads 1.
 
 5.2 Fabric reset
 ----------------
@@ -297,8 +300,8 @@ Ingress      a pass, which is taken, because               a pass, as the lanes 
 Deparser     ``dep*_ready`` at any value                   ``dep*_ready`` at any value
 AHB master   any transfer, though a CMD write receives     any transfer, which is taken, though a DATA
              ERROR until STATUS core in reset reads 0,     or CMD write receives ERROR in the first
-             about two ``hclk`` cycles after the core      two cycles, while STATUS reads 0x23
-             reset ends
+             about two ``hclk`` cycles after the core      cycle, and STATUS reads 0x23, or 0x13
+             reset ends                                    with one lane, in the first two cycles
 ===========  ============================================  ============================================
 
 A transfer that receives ERROR changes nothing, so software repeats it.

@@ -11,7 +11,8 @@ Portrush-XLT interface specification
 
 The block has one window link in and one out for each lane, an AHB-Lite slave
 for table access, and scan ports. Every output is driven from a flop or a
-multiplexer of flops, and no output depends combinationally on an input.
+multiplexer of flops. With ``test_mode`` at 0, no output depends
+combinationally on an input.
 
 The ports are listed by edge below. Lane 1's ports mirror lane 0's and are
 shown once with ``N`` for the lane number.
@@ -20,7 +21,7 @@ shown once with ``N`` for the lane number.
 Port                     Dir    Edge  Function
 =======================  =====  ====  ====================================================
 clk                      in     N     core clock, 1.40 GHz
-rst_n                    in     N     core reset, active low, asynchronous assertion
+rst_n                    in     N     core reset, active low, asynchronous to clk
 ingN_valid               in     N     a pass is offered
 ingN_window[1023:0]      in     N     input window, byte k in bits [1023-8k -: 8]
 ingN_meta[63:0]          in     N     input metadata
@@ -59,9 +60,11 @@ scan_out[31:0]           out    E     scan chain outputs
 
 A pass is taken at a rising edge of ``clk`` where ``ingN_valid`` and
 ``ingN_ready`` are both 1. ``ingN_ready`` comes from a flop. It is 0 during a
-core reset, in the cycle a lane makes room for a command token (interface
-section 4.4), and while the lane's input skid is full. The window and
-metadata are only read when a pass is taken.
+core reset, while a lane makes room for a command token (interface section
+4.4), and while the lane's input skid is full. After a deparser stall
+``ingN_ready`` is 1 again from the fourth cycle in which ``depN_ready`` is 1,
+except in a token's slot. The window and metadata are only read when a pass
+is taken.
 
 The input metadata layouts are those of the block specification (Passes,
 Metadata). A pass with pass number 0 is taken and returned with exception 1.
@@ -70,8 +73,8 @@ Metadata). A pass with pass number 0 is taken and returned with exception 1.
 ----------
 
 A pass leaves at a rising edge where ``depN_valid`` and ``depN_ready`` are
-both 1. While ``depN_valid`` is 1 and ``depN_ready`` is 0, every output of
-the lane holds its value. Passes leave each lane in the order they entered it.
+both 1. While ``depN_valid`` is 1 and ``depN_ready`` is 0, every ``depN``
+output holds its value. Passes leave each lane in the order they entered it.
 The lanes are independent, and their relative order is free.
 
 ``depN_length`` and ``depN_consumed`` follow the pass as below.
@@ -85,11 +88,11 @@ pass 3 good              P + 8       P              0
 any exception            0           0              0
 =======================  ==========  =============  =================
 
-With the deparser always ready, a lane returns one pass a cycle, 14 cycles
-after its input register took it. The latency from input register to output
-register is at most 16 cycles whatever the traffic. A deparser stall delays
-the output by the stalled cycles and by up to two more for each stall,
-because the stall is registered and takes a cycle to start and to end.
+With the deparser ready, a lane returns one pass a cycle, and each pass
+reaches the output register 14 cycles after it is taken. A deparser stall
+adds its stalled cycles and up to two more to each pass in the lane while it
+lasts and to each pass taken within three cycles after it ends, because the
+stall is registered and takes a cycle to start and to end.
 
 3. Registers
 ============
@@ -150,7 +153,10 @@ Bits     Field        Meaning
 
 The entry layouts are those of the block specification (Tables). A 64-bit
 entry takes DATA0 and DATA1, an MTU profile DATA0 bits 13:0, a block number
-DATA0 bits 1:0. A read returns the raw entry with unused bits 0.
+DATA0 bits 1:0. A read returns the entry as written, ignored bits included,
+and bits beyond the entry read 0. The tables have no reset, so after power-up
+software writes every VNI map and route entry with valid 0 in each lane
+before traffic starts.
 
 3.3 Refused writes
 ------------------
@@ -171,9 +177,10 @@ A write receives ERROR, and nothing changes, in these cases:
 ------------
 
 Software writes DATA0 to DATA3 (for a write) and then CMD. STATUS busy reads
-1 from the first cycle after the CMD write until the command has acted in
-every addressed lane and the handshake has closed. Software then reads the
-result of a read command from RDATA0 to RDATA3.
+1 for every STATUS read behind the CMD write, the one directly behind it
+included, until the command has acted in every addressed lane and the
+handshake has closed. Software then reads the result of a read command from
+RDATA0 to RDATA3.
 
 The command crosses to ``clk`` by a four-phase request and acknowledge. The
 request rises one ``hclk`` cycle after the command register loads, so the
@@ -206,9 +213,10 @@ passes around it, and its order against them does not change.
 4.4 Slots
 ---------
 
-A token waiting for a lane takes the first cycle in which the lane takes no
-pass. If 64 cycles pass without one, the lane holds ``ingN_ready`` low for one
-cycle, and the token takes that slot.
+A token waiting for a lane takes the first unstalled cycle in which the lane
+takes no pass and its input skid is empty. If none comes within 64 cycles of
+its arrival, stalled cycles included, the lane holds ``ingN_ready`` low until
+the token has taken its slot, which is one cycle unless the lane stalls.
 
 5. Resets
 =========
@@ -224,7 +232,8 @@ for the whole core reset, from its first cycle, so no pass is taken or offered
 while the lanes are in reset. Every pass in flight is dropped. ``ingN_ready``
 rises in the first cycle after the core reset ends, and a pass offered in that
 cycle is taken. Tables, MTU profiles, source addresses and the block number
-keep their contents. The fragment identification counts restart at 0.
+keep their contents, and the fragment identification counts carry on through
+the reset.
 
 A command token that has not acted when the reset arrives is cancelled. The
 command keeps its request and runs again once the reset has ended, so every
@@ -245,10 +254,11 @@ is taken. The first transfer after ``ahb_hresetn`` rises is taken.
 
 A command that the core has begun runs to its end. STATUS busy and core in
 reset both read 1 from the reset until the core's state has crossed back
-through their synchronisers (STATUS reads 0x23 in the first two cycles after
-a fabric reset). The first transfer after the reset is always taken: a read
-is answered normally, and a DATA or CMD write in those two cycles receives
-ERROR and changes nothing. Busy stays 1 until the core has finished, so new DATA and CMD writes are refused until then and the held
+through their synchronisers (STATUS reads 0x23, or 0x13 with one lane, in the
+first two cycles after a fabric reset). The first transfer after the reset is
+always taken: a read is answered normally, and a DATA or CMD write in the
+first cycle receives ERROR and changes nothing. Busy stays 1 until the core
+has finished, so new DATA and CMD writes are refused until then and the held
 registers cannot change under a running command. A command whose request had
 not reached the core is dropped. Software that resets the fabric in the middle
 of a command reads STATUS until busy is 0 and repeats the command.

@@ -191,10 +191,14 @@ Code  Name                Pass   Condition
 6     inner version       2      version nibble neither 4 nor 6
 7     route miss          2      no valid route entry holds the route key
 8     policy invalid      2      the policy entry's valid bit is 0
-9     length overflow     2      new length above 16,383
+9     length overflow     2, 3   new length above 16,375 (at pass 3, the input
+                                 metadata's bits 43:30)
 10    SRH malformed       3      a pass-3 header check of section 2.4 fails
 11    MTU too small       3      MTU below P + 16
 ====  ==================  =====  ==================================================
+
+The limit of code 9 keeps the pass-3 total length (new length + 8) within its
+14 bits.
 
 2.6 Metadata
 ------------
@@ -259,10 +263,10 @@ code in bits 61:58, and 0 elsewhere.
 The 32-bit identification is ``{block number[1:0], lane, count[28:0]}``. The
 block number is written by software (table 6), so the four blocks of a chip
 never share a value. The lane bit is 0 for lane 0 and 1 for lane 1. Each lane
-has its own count, which starts at 0 after a core reset and advances by one
-after every pass 3 that succeeds. A core reset therefore restarts the sequence,
-and software that needs unique values across a reset must change the block
-number. The count wraps after 2^29 fragmented packets.
+has its own count, which has no reset. Its power-up value is arbitrary, and it
+advances by one after every pass 3 that succeeds, through core and fabric
+resets alike. It wraps after 2^29, so a lane repeats an identification only
+after 2^29 fragmented packets.
 
 3. Tables
 =========
@@ -430,14 +434,15 @@ its valid bit, set by a pass accepted as the stall began, is high.
 4.3 Command tokens
 ------------------
 
-A table command reaches a lane as a token. The token takes the next input
-slot in which no pass is accepted; if none has come within 64 cycles the lane
-holds ``ing*_ready`` low for one cycle to make one. The token carries its data
-in the window bits of its slot and acts at the stage that reads its table:
-S4 for the VNI and route ways, S6 for the policy, S9 for the SIDs, and S10
-for the MTU profiles, source addresses and block number, which S10 and S11
-read. A read captures the raw entry there and returns it one cycle after the
-token leaves S13. A token is never sent to the deparser.
+A table command reaches a lane as a token. The token takes the first unstalled
+cycle in which the lane accepts no pass and the input skid is empty. If none
+has come within 64 cycles of its arrival, stalled cycles included, the lane
+holds ``ing*_ready`` low until the token has taken its slot. The token
+carries its data in the window bits of its slot and acts at the stage that
+reads its table: S4 for the VNI and route ways, S6 for the policy, S9 for the
+SIDs, and S10 for the MTU profiles, source addresses and block number, which
+S10 and S11 read. A read captures the raw entry there and returns it one
+cycle after the token leaves S13. A token is never sent to the deparser.
 
 5. Memories
 ===========
@@ -481,12 +486,11 @@ active state, the core's reset state and the held read data (into ``hclk``).
 Every single-bit crossing passes a two-flop synchroniser; the multi-bit ones
 are held stable by the protocol while the receiving side reads them.
 
-``rst_n`` is asserted asynchronously and released through a two-flop
-synchroniser on ``clk``. ``ahb_hresetn`` is released synchronously to
-``hclk`` by the system and is used directly. Every register uses a
-synchronous reset, because no ASAP7 scan flop has an asynchronous reset. In
-``test_mode`` the core synchroniser is bypassed so that ``rst_n`` drives the
-core reset directly.
+Both edges of ``rst_n`` pass a two-flop synchroniser on ``clk``.
+``ahb_hresetn`` is released synchronously to ``hclk`` by the system and is
+used directly. Every reset is synchronous, because no ASAP7 scan flop has an
+asynchronous reset. In ``test_mode`` the core synchroniser is
+bypassed so that ``rst_n`` drives the core reset directly.
 
 7. Implementation
 =================
