@@ -134,8 +134,8 @@ The findings are listed below. A covering item named as a bench run is a
        addresses.
      - high
      - The identification is the software block number, the lane number and
-       a per-lane count that restarts at a core reset.
-     - Bench runs ``random`` and ``review``
+       a per-lane count that has no reset, so it carries on through resets.
+     - Bench runs ``random``, ``review`` and ``identification``
    * - S3
      - One shared copy of the MTU profiles and source addresses could not
        follow the token ordering rule in two lanes whose tokens act at
