@@ -8,11 +8,12 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 46, the
-release run of 1.2, whose one failed item was a stale pending row (run 24,
-the release run of 1.1, ended SIGNOFF PASS and is recorded in
-r12_release_1_1; run 21, release 1.0, ended SIGNOFF FAIL on one slew item
-and is recorded in r11_release). The table
+signoff/portrush.toml --record``) and holds the main figures of run 47, the
+release run of 1.3, which ended SIGNOFF OPEN on the project's power goal
+alone (r14_release_1_3; run 46, release 1.2, is recorded in
+r13_release_1_2; run 24, the release run of 1.1, ended SIGNOFF PASS and is
+recorded in r12_release_1_1; run 21, release 1.0, ended SIGNOFF FAIL on one
+slew item and is recorded in r11_release). The table
 lists every run in order. WNS and TNS are setup at SS, hold is the worst
 hold slack at FF (at a flow stage, in the flow's own timing), and overflow
 is global-route overflow. Flow area is the flow's own report of cell and
@@ -22,9 +23,10 @@ the way to the commits that its record names. The sign-off rows of runs 22
 and 23 come from the slack and electrical checks alone. The sign-off rows
 of runs 38 to 42 give the slack check's verdict (setup and hold at every
 corner in both modes); their other checks are in r13_release_1_2. The
-sign-off rows of runs 44 and 46 give the figures of their whole sign-offs
-(run 44: SIGNOFF FAIL on clock slew; run 46: every check passed but the
-stale clock slew row, r13_release_1_2).
+sign-off rows of runs 44, 46 and 47 give the figures of their whole
+sign-offs (run 44: SIGNOFF FAIL on clock slew; run 46: every check passed
+but the stale clock slew row, r13_release_1_2; run 47: SIGNOFF OPEN on the
+power goal, r14_release_1_3).
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flow area    Cell area    Record
@@ -130,6 +132,11 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flo
 46   2f533c7   route       +13.24     0           +4.91     0         0      51,389       --           r13_release_1_2
 46   2f533c7   eco (Vt)    +10.18     0           +8.10     --        0      --           --           r13_release_1_2
 46   2f533c7   sign-off    +14.9      0           +7.9      --        0      --           21,793       r13_release_1_2
+47   6ddd836   placement   +6.90      0           +4.56     --        --     49,614       --           r14_release_1_3
+47   6ddd836   cts         +7.96      0           +2.61     --        --     50,985       --           r14_release_1_3
+47   6ddd836   route       +36.13     0           +3.38     0         0      51,405       --           r14_release_1_3
+47   6ddd836   eco (Vt)    +16.49     0           +7.97     --        0      --           --           r14_release_1_3
+47   6ddd836   sign-off    +25.9      0           +6.4      --        0      --           21,588       r14_release_1_3
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
@@ -143,4 +150,5 @@ Commit     LANES       Cells       Registers   Note
 ccc4ff1    2           71,215      43,928      skid and configuration entries gated
 ccc4ff1    1           37,277      22,205      the one-lane build, for comparison
 ee71f0e    2           71,425      43,928      ingress gate enables from registers
+8464925    2           71,033      43,928      length overflow and identification mends
 =========  ==========  ==========  ==========  ===================================
