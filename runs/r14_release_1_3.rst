@@ -177,7 +177,7 @@ and view 585.67 ps, 3.92 ps less demanding against a bound of 3 ps
 
 ``.ci/run`` from a fresh clone of commit 6ddd836, with an empty HOME and
 an empty build folder, passed all 12 steps in 35 minutes, beside the
-sign-off run.
+sign-off run, and from commit b3172e0, with these records, in 29 minutes.
 
 5. Not run
 ==========
