@@ -265,8 +265,10 @@ block number is written by software (table 6), so the four blocks of a chip
 never share a value. The lane bit is 0 for lane 0 and 1 for lane 1. Each lane
 has its own count, which has no reset. Its power-up value is arbitrary, and it
 advances by one after every pass 3 that succeeds, through core and fabric
-resets alike. It wraps after 2^29, so a lane repeats an identification only
-after 2^29 fragmented packets.
+resets alike. A pass 3 that a core reset drops may already have advanced the
+count, since the count advances as a pass 3 enters S10. The values it skips
+are never sent. The count wraps after 2^29, so a lane repeats an
+identification only after 2^29 fragmented packets.
 
 3. Tables
 =========
