@@ -42,6 +42,31 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# ------------------------------------------------------------------------------
+# Output port drivers
+# ------------------------------------------------------------------------------
+# Slack recovery turns the port buffers into HB1xp67 delay cells, whose delay
+# bends sharply between the Liberty view's load points, so the slow view of
+# dep0_valid read 4 ps short of the block. Each output port keeps a buffer of
+# at least the port buffer's strength, fixed from here on.
+set port_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isOutputSignal] || ![string match {[BH][UB]*} $master]} {
+            continue
+        }
+        if {[string match HB* $master]} {
+            $inst swapMaster $port_master
+        }
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 check_placement
 
