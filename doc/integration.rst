@@ -104,26 +104,28 @@ top margin but hides no miss, so it may reach 30 ps. A view of the wrong corner 
 for example 260 ps on the late clock-to-output of ``dep0_window[5]``
 between SS and FF.
 
-The views of run 47's layout (release 1.3) passed the file, port, bus,
+The views of run 48's layout (release 1.4) passed the file, port, bus,
 name, shape and order comparisons, and the timing comparison at TT and FF.
 At SS one of its 17,856 figures failed: the late fall at ``dep0_valid``,
-585.67 ps in the view against 589.59 ps in the block, 3.92 ps less
-demanding than the block against the 3 ps bound. The port's buffer is an
-HB1xp67 delay cell, whose fall delay rises 74 ps between the view's load
-points of 1.44 and 11.52 fF. The model writer chooses those points and
-offers no option for them, so the 4 fF load is interpolated short. A top
-that reads the slow view should add 4 ps to ``dep0_valid``'s late
-clock-to-output; the block's worst output setup slack at SS is 111.7 ps,
-so that path has at least as much. The item is listed in
-``signoff/pending`` as ``views_timing``. The largest other differences of
-run 47's views are listed below.
+593.54 ps in the view against 596.72 ps in the block, 3.18 ps less
+demanding than the block against the 3 ps bound. The port is driven by a
+BUFx2 through an AND2 and a NOR2 from its register. With the clock's input
+slew set to 20 ps and no driving cell, the view is 1.7 ps short of the
+block at its own load point of 11.52 fF and 3.4 ps short at the port's
+4.3 fF, which lies between the points of 2.88 and 11.52 fF. The model
+writer chooses those points and offers no option for them. A top that
+reads the slow view should add 4 ps to ``dep0_valid``'s late
+clock-to-output. The block's worst output setup slack at SS is 80.6 ps, so
+that path has at least as much. The item is listed in ``signoff/pending``
+as ``views_timing``. The largest other differences of run 48's views are
+listed below.
 
 ======  ==============================================  ===============================================
 Corner  View more demanding                             View less demanding
 ======  ==============================================  ===============================================
-SS      3.21 ps, ``ing0_window[15]`` setup, fall        2.81 ps, ``ing0_window[15]`` hold, fall
-TT      3.16 ps, ``ing0_window[15]`` setup, fall        2.78 ps, ``ing0_window[15]`` hold, fall
-FF      3.24 ps, ``ing0_window[15]`` setup, fall        2.86 ps, ``ing0_window[15]`` hold, fall
+SS      2.18 ps, ``ing0_window[18]`` setup, fall        1.94 ps, ``ing0_window[18]`` hold, fall
+TT      2.37 ps, ``ing0_window[18]`` setup, fall        2.09 ps, ``ing0_window[18]`` hold, fall
+FF      2.27 ps, ``ing0_window[18]`` setup, fall        1.93 ps, ``ing0_window[18]`` hold, fall
 ======  ==============================================  ===============================================
 
 The views of run 24's layout (release 1.1) passed every comparison.
@@ -147,7 +149,7 @@ FF      1.11 ps, ``ahb_haddr[2]`` setup, fall           0.81 ps, ``ahb_haddr[2]`
 The chip carries four blocks, one for each pipeline, and each sits between
 its pipeline's ingress stage (north) and deparser (south). The die of each
 is 486.000 x 166.320 um (80,831.5 um2), the outline frozen with the RTL, and
-run 47's layout (release 1.3) fits it.
+run 48's layout (release 1.4) fits it.
 
 Lane 0 takes the west half of both long edges and lane 1 the east half. Each
 lane's window pins run with byte 0 nearest the centre line, and each output
@@ -179,25 +181,25 @@ synchronous, so each clock must run while its domain is in reset.
 The port budgets of section 4 count from the mean clock arrival at the
 block's registers. The chip therefore balances its clock tree to each
 block's ``clk`` and ``hclk`` pins with that mean as the block's insertion
-delay. The means of run 47's sign-off (release 1.3) are listed below, with
+delay. The means of run 48's sign-off (release 1.4) are listed below, with
 the window that the port registers hold to them, which is the largest
 distance of any register on a port path from the mean.
 
 ======  ===============  =================  ================  ==================
 Corner  clk mean (ps)    clk window (ps)    hclk mean (ps)    hclk window (ps)
 ======  ===============  =================  ================  ==================
-SS      336.2            19.9               214.6             24.1
-TT      268.1            16.7               169.3             22.3
-FF      232.5            15.2               145.3             21.3
+SS      331.3            19.5               213.5             15.7
+TT      263.4            16.0               168.4             11.9
+FF      227.8            15.0               144.5             11.1
 ======  ===============  =================  ================  ==================
 
 Release 1.1 (run 24) had ``clk`` means of 369.8, 283.9 and 237.6 ps and
 ``hclk`` means of 246.7, 190.5 and 160.0 ps at SS, TT and FF: a chip tree
 balanced to release 1.1 must move its taps to these block pins by the
-difference (``clk`` 34 ps earlier at SS and 5 ps earlier at FF, ``hclk``
-32 ps earlier at SS and 15 ps earlier at FF). The mean over all registers,
-by the project's clock figure script, is 362.4 ps at SS and 207.1 ps at FF;
-the macros are clocked about 100 ps ahead of the lanes' registers.
+difference (``clk`` 39 ps earlier at SS and 10 ps earlier at FF, ``hclk``
+33 ps earlier at SS and 16 ps earlier at FF). The mean over all registers,
+by the project's clock figure script, is 357.2 ps at SS and 203.0 ps at FF.
+The macros are clocked about 100 ps ahead of the lanes' registers.
 
 The window's limit is 5% of the period, which is 35.7 ps for ``clk`` and
 100 ps for ``hclk`` in mode ``func``, and 500 ps for both in mode ``shift``.
@@ -234,10 +236,11 @@ mode. Every input is driven by ``BUFx4_ASAP7_75t_R``. Every output drives
 hold uncertainty 8 ps, and the derate is 5% early and late.
 
 On run 12's sign-off the input paths met the 285 ps budget with 5.8 ps to
-spare at SS (``ing1_valid`` to a lane 1 input register), and on run 47 the
-worst setup slack of the block was 25.9 ps, between two lane 0 stages, so
-a neighbour cannot run past its budget. Output setup slack was +111.7 ps
-at SS and output hold slack +52.1 ps at FF (run 47).
+spare at SS (``ing1_valid`` to a lane 1 input register). On run 48 the
+worst setup slack of the block was 13.9 ps at SS, on the same kind of path
+(``ing0_valid`` to a lane 0 input register), so a neighbour cannot run past
+its budget. Output setup slack was +80.6 ps at SS and output hold slack
++42.9 ps at FF (run 48).
 
 The scan shift budgets are listed below. Both clocks have a period of 10 ns.
 
@@ -311,15 +314,15 @@ A transfer that receives ERROR changes nothing, so software repeats it.
 ========
 
 The supply is 0.70 V. At peak load, the sustained run of minimum-size
-packets on both lanes, one block draws 245.7 mW at TT on run 47's sign-off,
+packets on both lanes, one block draws 245.7 mW at TT on run 48's sign-off,
 about 0.35 A, and four blocks about 1.40 A (run 24, release 1.1: 254.0 mW). These are estimates, because the
 macros count at the specification's 2.0 and 3.0 mW and their timing views
 are typical only.
 
 The block's share of the chip's static drop is 2.4% at peak (16.8 mV), the
 specification's 3% at 1.25 times peak, counted from the bumps to the cells
-with the bumps as ideal sources. On run 47 the drop was 1.89% (13.2 mV) on
-VDD and 1.59% (11.2 mV) on VSS, both estimates. Drops add across levels, so
+with the bumps as ideal sources. On run 48 the drop was 1.80% (12.6 mV) on
+VDD and 1.49% (10.4 mV) on VSS, both estimates. Drops add across levels, so
 the chip's own drop from its supply to each bump must fit in what the chip's
 budget leaves after the block's 2.4%.
 
@@ -347,7 +350,7 @@ checkerboard must then be offset by one pitch at that block.
 
 The 32 chains shift on the rising edge of their clock with ``scan_en`` and
 ``test_mode`` at 1. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
-chains of run 47's netlist are listed below, and the project's shift
+chains of run 48's netlist are listed below, and the project's shift
 simulation passed a pattern through each of them.
 
 =========  =====  ================
@@ -367,12 +370,12 @@ directly.
 8. Open items
 =============
 
-Release 1.3 (run 47) passes every check of the specification's locked
-limits; the project's own goals for power (240 mW) and clk insertion delay
+Release 1.4 (run 48) passes every check of the specification's locked
+limits. The project's own goals for power (240 mW) and clk insertion delay
 (280 ps at SS) are listed in ``signoff/pending`` with their best figures,
 so sign-off's verdict is SIGNOFF OPEN, not PASS. One figure of the slow
-Liberty view is 3.92 ps short of the block
-(section 1.2, listed as ``views_timing``).
+Liberty view is 3.18 ps short of the block (section 1.2, listed as
+``views_timing``).
 Release 1.1 (run 24) was the last SIGNOFF PASS. The points below are open
 for the chip.
 
@@ -415,5 +418,6 @@ Target              Builds
 ==================  ===============================================================
 
 ``make signoff`` needs about 36 GB of memory, and its sign-off part took
-80 minutes on run 47 (172 on run 46 and 78 on run 24; the clocks and
-exceptions checks' audit of the exceptions by port is most of it).
+65 minutes on run 48 (80 on run 47, 172 on run 46 and 78 on run 24). The
+clocks and exceptions checks' audit of the exceptions by port is most of
+it.

@@ -8,12 +8,13 @@ Portrush-XLT runs
 
 Each run that decided something has a record in this folder. The file
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/portrush.toml --record``) and holds the main figures of run 47, the
-release run of 1.3, which ended SIGNOFF OPEN on the project's power goal
-alone (r14_release_1_3; run 46, release 1.2, is recorded in
-r13_release_1_2; run 24, the release run of 1.1, ended SIGNOFF PASS and is
-recorded in r12_release_1_1; run 21, release 1.0, ended SIGNOFF FAIL on one
-slew item and is recorded in r11_release). The table
+signoff/portrush.toml --record``) and holds the main figures of run 48, the
+release run of 1.4, which ended SIGNOFF OPEN on the project's power goal
+alone (r15_release_1_4; run 47, release 1.3, is recorded in
+r14_release_1_3; run 46, release 1.2, in r13_release_1_2; run 24, the
+release run of 1.1, ended SIGNOFF PASS and is recorded in r12_release_1_1;
+run 21, release 1.0, ended SIGNOFF FAIL on one slew item and is recorded in
+r11_release). The table
 lists every run in order. WNS and TNS are setup at SS, hold is the worst
 hold slack at FF (at a flow stage, in the flow's own timing), and overflow
 is global-route overflow. Flow area is the flow's own report of cell and
@@ -23,10 +24,10 @@ the way to the commits that its record names. The sign-off rows of runs 22
 and 23 come from the slack and electrical checks alone. The sign-off rows
 of runs 38 to 42 give the slack check's verdict (setup and hold at every
 corner in both modes); their other checks are in r13_release_1_2. The
-sign-off rows of runs 44, 46 and 47 give the figures of their whole
+sign-off rows of runs 44, 46, 47 and 48 give the figures of their whole
 sign-offs (run 44: SIGNOFF FAIL on clock slew; run 46: every check passed
-but the stale clock slew row, r13_release_1_2; run 47: SIGNOFF OPEN on the
-power goal, r14_release_1_3).
+but the stale clock slew row, r13_release_1_2; runs 47 and 48: SIGNOFF OPEN
+on the power goal, r14_release_1_3 and r15_release_1_4).
 
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flow area    Cell area    Record
@@ -137,6 +138,11 @@ Run  Commit    Stage       WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Flo
 47   6ddd836   route       +36.13     0           +3.38     0         0      51,405       --           r14_release_1_3
 47   6ddd836   eco (Vt)    +16.49     0           +7.97     --        0      --           --           r14_release_1_3
 47   6ddd836   sign-off    +25.9      0           +6.4      --        0      --           21,588       r14_release_1_3
+48   ed674de   placement   +6.90      0           +4.56     --        --     49,646       --           r15_release_1_4
+48   ed674de   cts         +5.65      0           +2.02     --        --     50,960       --           r15_release_1_4
+48   ed674de   route       +10.53     0           +3.70     0         0      51,380       --           r15_release_1_4
+48   ed674de   eco (Vt)    +11.06     0           +8.06     --        0      --           --           r15_release_1_4
+48   ed674de   sign-off    +13.9      0           +6.5      --        0      --           21,568       r15_release_1_4
 ===  ========  ==========  =========  ==========  ========  ========  =====  ===========  ===========  ================
 
 The synthesised cell counts that decided the lane count are listed below.
