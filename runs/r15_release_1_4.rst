@@ -167,7 +167,7 @@ SS on the one figure of section 2.
 
 ``.ci/run`` from a fresh clone of commit ed674de, with an empty HOME and an
 empty build folder, passed all 12 steps in 28 minutes, beside the sign-off
-run.
+run, and from commit dc0c954, with these records, in 29 minutes.
 
 5. Not run
 ==========
