@@ -169,6 +169,12 @@ SS on the one figure of section 2.
 empty build folder, passed all 12 steps in 28 minutes, beside the sign-off
 run, and from commit dc0c954, with these records, in 29 minutes.
 
+On a replaced machine, ``make`` at commit f056965 rebuilt the layout in 8
+minutes at eight threads. The sign-off command's power and ir checks on it
+(``make power``) passed and gave 245.73 mW again, the release run's figure.
+``.ci/run`` from a fresh clone of f056965, with an empty HOME, passed all
+12 steps in 38 minutes beside that power run.
+
 5. Not run
 ==========
 
